@@ -1,0 +1,254 @@
+Vaquita-DSU interface
+=====================
+
+Vaquita-DSU is seen by its four cores through one request port and one result
+port each, and by software through a register port. This page gives what is
+seen at those ports and in the registers, in enough detail to verify the block
+from them. Sizes and timing budgets are in the specification (``spec.rst``).
+
+Ports of ``vaquita_dsu``
+------------------------
+
+``<n>`` is the core number, 0 to 3.
+
+=====================  ====  =====  ==========  =============================================
+Port                   Dir   Width  Clock       Meaning
+=====================  ====  =====  ==========  =============================================
+``clk``                in    1                  core clock, 900 MHz
+``rst_n``              in    1      ``clk``     core-domain reset, active low
+``req<n>_valid``       in    1      ``clk``     core n offers a request
+``req<n>_data``        in    146    ``clk``     request word
+``req<n>_ready``       out   1      ``clk``     the block takes the request at this edge
+``res<n>_valid``       out   1      ``clk``     a result for core n is offered
+``res<n>_data``        out   80     ``clk``     result word
+``res<n>_ready``       in    1      ``clk``     core n takes the result at this edge
+``cfg_clk``            in    1                  register clock, 250 MHz, asynchronous to ``clk``
+``cfg_rst_n``          in    1      ``cfg_clk`` register-domain reset, active low
+``cfg_req``            in    1      ``cfg_clk`` register access requested
+``cfg_we``             in    1      ``cfg_clk`` 1 for a write, 0 for a read
+``cfg_addr``           in    8      ``cfg_clk`` byte address
+``cfg_wdata``          in    32     ``cfg_clk`` write data
+``cfg_ack``            out   1      ``cfg_clk`` the access completes at this edge
+``cfg_rdata``          out   32     ``cfg_clk`` read data, valid with ``cfg_ack``
+``scan_en``            in    1                  scan shift enable, 0 in functional mode
+``scan_in``            in    5                  scan chain inputs
+``scan_out``           out   5                  scan chain outputs
+=====================  ====  =====  ==========  =============================================
+
+Every input is sampled and every output changes on the rising edge of its
+clock. ``req<n>_ready``, ``res<n>_valid``, ``res<n>_data``, ``cfg_ack`` and
+``cfg_rdata`` come straight from registers.
+
+Request word
+~~~~~~~~~~~~
+
+=========  ======  ====================================================
+Bits       Field   Values
+=========  ======  ====================================================
+63:0       a       dividend or radicand
+127:64     b       divisor; ignored by square root
+129:128    op      0 divide, 1 square root, 2 and 3 reserved
+131:130    fmt     0 binary32, 1 binary64, 2 binary16, 3 reserved
+134:132    rm      0 RNE, 1 RTZ, 2 RDN, 3 RUP, 4 RMM, 5 to 7 reserved
+145:135    tag     any value, returned with the result
+=========  ======  ====================================================
+
+Result word
+~~~~~~~~~~~
+
+=========  ======  ====================================================
+Bits       Field   Values
+=========  ======  ====================================================
+63:0       value   the result, NaN-boxed for binary32 and binary16
+68:64      fflags  NV (bit 68), DZ, OF, UF, NX (bit 64)
+79:69      tag     the request's tag
+=========  ======  ====================================================
+
+Request and result ports
+------------------------
+
+Both ports are valid/ready ports. A transfer takes place at each rising edge of
+``clk`` at which valid and ready are both 1. The sender holds valid and the data
+steady from the cycle in which it raises valid until the transfer. ``req<n>_ready``
+may rise and fall without a request waiting, and the core must not wait for it
+before raising ``req<n>_valid``. While ``res<n>_valid`` is 0, ``res<n>_data``
+holds the word that was last offered on the port. It is undefined before the
+first result after power-up.
+
+A core can send one request a cycle. Results for a core come back in the order
+of its requests, one a cycle at most, whatever their formats and operations.
+Each request gives exactly one result. The ports of different cores are
+independent. Backpressure on one core's result port stalls only that core,
+once its 128 reorder slots are taken.
+
+A core is not accepted into the block while it has 128 elements in flight,
+counting those whose results wait in its output queue.
+
+Latency
+~~~~~~~
+
+With no other traffic, a binary64 element takes at most 44 cycles from the edge
+at which its request is taken to the first edge at which its result is offered
+on ``res<n>_valid`` (planned: 41). Binary32 and binary16 elements take 14 and 21
+cycles fewer. Special operands (see below) take about 30 cycles fewer than a
+computed binary64 result. A special operand can therefore finish before an
+earlier computed element, and then waits in the reorder buffer.
+
+Arithmetic
+----------
+
+Results are those of IEEE 754-2019 division and square root, correctly rounded
+in the request's rounding mode, with the RISC-V conventions below.
+
+- Subnormal operands and results are computed exactly, never flushed.
+- Tininess is detected after rounding. UF is raised for a tiny result only if it
+  is also inexact.
+- Every NaN result is the canonical NaN of the format: ``0x7FF8000000000000``,
+  ``0x7FC00000`` or ``0x7E00``, with the bits above a narrow value all ones.
+- NV is raised for a signaling NaN operand, 0/0, inf/inf and the square root
+  of a number below zero (including minus infinity, but not -0). A quiet NaN
+  operand gives the canonical NaN with no flag.
+- DZ is raised for a finite nonzero number divided by zero. The result is an
+  infinity with the XOR of the signs.
+- The square root of -0 is -0, and of +inf is +inf.
+- Overflow follows the rounding mode: RNE and RMM give infinity; RTZ gives the
+  largest finite number; RDN gives infinity for negative results and the
+  largest finite number for positive ones; RUP the reverse. OF and NX are raised.
+- A binary32 or binary16 operand whose upper bits (63:32 or 63:16) are not all
+  ones is read as the canonical NaN of its format. Square root ignores ``b``
+  completely, so a badly boxed ``b`` does not affect it.
+- An element with a reserved op, fmt or rm gives the binary64 canonical NaN
+  ``0x7FF8000000000000`` with NV only, in order, and its tag.
+
+Examples (RNE unless stated):
+
+================================  ==================================  =======
+Request                           Value                               fflags
+================================  ==================================  =======
+binary32 1.0 / 3.0                ``0xFFFFFFFF3EAAAAAB``              NX
+binary64 1.0 / 0.0                ``0x7FF0000000000000``              DZ
+binary64 0.0 / 0.0                ``0x7FF8000000000000``              NV
+binary64 sqrt(-1.0)               ``0x7FF8000000000000``              NV
+binary64 sqrt(-0.0)               ``0x8000000000000000``              none
+binary16 sqrt(2.0)                ``0xFFFFFFFFFFFF3DA8``              NX
+binary64 max / 0.5, RTZ           ``0x7FEFFFFFFFFFFFFF``              OF, NX
+binary32, a = 0x3F800000 unboxed  ``0xFFFFFFFF7FC00000``              none
+op = 2                            ``0x7FF8000000000000``              NV
+================================  ==================================  =======
+
+Register port
+-------------
+
+One access completes at each rising edge of ``cfg_clk`` at which ``cfg_req``
+and ``cfg_ack`` are both 1. The master holds ``cfg_req``, ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` steady until then. ``cfg_ack`` is 1 for exactly
+one cycle for each access, so a master that keeps ``cfg_req`` at 1 presents its
+next access in the cycle after the ack, and an access then takes two cycles.
+A write takes effect in the register at the edge that raises ``cfg_ack``.
+``cfg_rdata`` is valid in the cycle in which ``cfg_ack`` is 1 and is 0 in other
+cycles and after a write.
+
+Addresses are byte addresses. An address that is not in the table below reads
+as 0, ignores writes and is still acknowledged.
+
+=========  ===============  ======  ===========  ===========================================
+Address    Register         Access  Reset        Fields
+=========  ===============  ======  ===========  ===========================================
+``0x00``   ``ID``           RO      0xD5A1030C   31:16 0xD5A1, 15:8 engines per tile, 7:0 tiles
+``0x04``   ``TILE_ENABLE``  RW      0x00000FFF   11:0 one bit a tile, 1 enabled
+``0x08``   ``ISSUE_SHARE``  RW      0x00001111   4 bits a core, core 0 in 3:0 to core 3 in 15:12
+``0x0C``   ``STATUS``       RO      see below    0 core domain running, 1 update pending
+=========  ===============  ======  ===========  ===========================================
+
+Bits that the table does not name read as 0 and ignore writes.
+
+``TILE_ENABLE``
+  A tile whose bit is 0 receives no new elements. Elements that it already
+  holds complete and return normally, so disabling a tile never loses or
+  delays a result beyond its own computation. With every tile disabled no
+  element is issued, and requests wait in the block until a tile is enabled.
+
+``ISSUE_SHARE``
+  Each core's weight in the issue scheduler, 1 to 15. In each round a core with
+  waiting elements is given up to its weight in issue turns before the round
+  starts again. A written 0 is stored and read back as 1.
+
+``STATUS``
+  Bit 0 is 1 when the core domain is out of reset and has loaded its settings,
+  as seen through a synchronizer. Bit 1 is 1 from a write to ``TILE_ENABLE`` or
+  ``ISSUE_SHARE`` until that value is in use in the core domain.
+
+Settings crossing
+~~~~~~~~~~~~~~~~~
+
+``TILE_ENABLE`` and ``ISSUE_SHARE`` live in the register domain. The core
+domain holds a copy that the register domain refreshes continuously by a
+four-phase handshake through two-stage synchronizers. A written value is in use
+within about 60 ns of the write (two round trips), when ``STATUS`` bit 1
+falls. Elements scheduled before that use the old value, so the order between a
+write and elements issued in the same interval is free. Software that must know
+a tile is idle of new work polls ``STATUS`` bit 1 after the write.
+
+Resets
+------
+
+Each domain's reset passes through a two-stage synchronizer of plain flops, in
+assertion and in release, so it takes effect at the second rising edge of its
+clock after the pin changes. ``rst_n`` and ``cfg_rst_n`` must be held low for at
+least three cycles of their clock. The handshake outputs of a domain
+(``req<n>_ready`` and ``res<n>_valid``, or ``cfg_ack``) are 0 from that edge on
+and stay 0 while the domain is in reset, so no port takes a transfer while the
+logic behind it is in reset.
+
+Core-domain reset
+  Every element in flight in the block, from the skid buffers to the output
+  queues, is discarded, including those taken in the two cycles before the reset
+  took effect. The register domain keeps running. After release the request
+  ports stay closed (``req<n>_ready`` at 0) until the core domain has loaded the
+  current settings from the register domain, or the reset values if the
+  register domain is itself in reset, and at least eight cycles have passed.
+  A request in the first cycle that ``req<n>_ready`` is 1 is taken normally.
+
+Register-domain reset
+  The registers return to their reset values and ``cfg_ack`` stays 0. The core
+  domain keeps running with the settings it holds. Once the register domain is
+  out of reset, its reset values cross and replace them. An access in the first
+  cycle after release is taken normally.
+
+Scan
+----
+
+``scan_en`` selects shift in the scan flops and forces every clock gate open.
+It must be 0 in functional mode. The block has five chains: chains 0 to 3 run
+on ``clk`` through chain k of each tile in turn and then the top's own
+registers, and chain 4 runs on ``cfg_clk`` through the register domain. Reset
+synchronizers are not on a chain.
+
+Tile partition ``dsu_tile``
+---------------------------
+
+The twelve tiles are instances of one hardened partition. Their ports are the
+top's business only, and are listed for integration.
+
+================  ====  =====  =================================================
+Port              Dir   Width  Meaning
+================  ====  =====  =================================================
+``clk``           in    1      core clock
+``rst_n``         in    1      synchronous reset from the top, active low
+``issue_valid``   in    1      an element is issued to this tile at this edge
+``issue_data``    in    144    a, b, op, fmt, rm as in the request, core 136:135, slot 143:137
+``ret_valid``     out   1      a finished element is offered
+``ret_data``      out   78     value 63:0, fflags 68:64, core 70:69, slot 77:71
+``ret_ready``     in    1      the top takes the element at this edge
+``scan_en``       in    1      scan shift enable
+``scan_in``       in    4      scan chain inputs
+``scan_out``      out   4      scan chain outputs
+================  ====  =====  =================================================
+
+The tile has no ready on its issue port. The top holds a credit count for each
+tile, 8 after reset, takes one for each element issued and gives one back for
+each element returned (``ret_valid`` and ``ret_ready`` both 1), so a tile never
+holds more than its eight operand-file entries. ``ret_valid`` and ``ret_data``
+come from registers in the tile, and ``ret_ready`` from a register in the top.
+The tile registers ``rst_n`` once more on entry, and the top issues nothing in
+the first eight cycles after its own release.

@@ -1,0 +1,23 @@
+# Vaquita-DSU tile partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the tile's 26,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% static drop; the top has 2.0%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
