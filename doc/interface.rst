@@ -11,29 +11,29 @@ Ports of ``vaquita_dsu``
 
 ``<n>`` is the core number, 0 to 3.
 
-=====================  ====  =====  ==========  =============================================
-Port                   Dir   Width  Clock       Meaning
-=====================  ====  =====  ==========  =============================================
-``clk``                in    1                  core clock, 900 MHz
-``rst_n``              in    1      ``clk``     core-domain reset, active low
-``req<n>_valid``       in    1      ``clk``     core n offers a request
-``req<n>_data``        in    146    ``clk``     request word
-``req<n>_ready``       out   1      ``clk``     the block takes the request at this edge
-``res<n>_valid``       out   1      ``clk``     a result for core n is offered
-``res<n>_data``        out   80     ``clk``     result word
-``res<n>_ready``       in    1      ``clk``     core n takes the result at this edge
-``cfg_clk``            in    1                  register clock, 250 MHz, asynchronous to ``clk``
-``cfg_rst_n``          in    1      ``cfg_clk`` register-domain reset, active low
-``cfg_req``            in    1      ``cfg_clk`` register access requested
-``cfg_we``             in    1      ``cfg_clk`` 1 for a write, 0 for a read
-``cfg_addr``           in    8      ``cfg_clk`` byte address
-``cfg_wdata``          in    32     ``cfg_clk`` write data
-``cfg_ack``            out   1      ``cfg_clk`` the access completes at this edge
-``cfg_rdata``          out   32     ``cfg_clk`` read data, valid with ``cfg_ack``
-``scan_en``            in    1                  scan shift enable, 0 in functional mode
-``scan_in``            in    5                  scan chain inputs
-``scan_out``           out   5                  scan chain outputs
-=====================  ====  =====  ==========  =============================================
+=====================  ====  =====  ===========  =============================================
+Port                   Dir   Width  Clock        Meaning
+=====================  ====  =====  ===========  =============================================
+``clk``                in    1                   core clock, 900 MHz
+``rst_n``              in    1      ``clk``      core-domain reset, active low
+``req<n>_valid``       in    1      ``clk``      core n offers a request
+``req<n>_data``        in    146    ``clk``      request word
+``req<n>_ready``       out   1      ``clk``      the block takes the request at this edge
+``res<n>_valid``       out   1      ``clk``      a result for core n is offered
+``res<n>_data``        out   80     ``clk``      result word
+``res<n>_ready``       in    1      ``clk``      core n takes the result at this edge
+``cfg_clk``            in    1                   register clock, 250 MHz, asynchronous to ``clk``
+``cfg_rst_n``          in    1      ``cfg_clk``  register-domain reset, active low
+``cfg_req``            in    1      ``cfg_clk``  register access requested
+``cfg_we``             in    1      ``cfg_clk``  1 for a write, 0 for a read
+``cfg_addr``           in    8      ``cfg_clk``  byte address
+``cfg_wdata``          in    32     ``cfg_clk``  write data
+``cfg_ack``            out   1      ``cfg_clk``  the access completes at this edge
+``cfg_rdata``          out   32     ``cfg_clk``  read data, valid with ``cfg_ack``
+``scan_en``            in    1                   scan shift enable, 0 in functional mode
+``scan_in``            in    5                   scan chain inputs
+``scan_out``           out   5                   scan chain outputs
+=====================  ====  =====  ===========  =============================================
 
 Every input is sampled and every output changes on the rising edge of its
 clock. ``req<n>_ready``, ``res<n>_valid``, ``res<n>_data``, ``cfg_ack`` and

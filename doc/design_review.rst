@@ -1,0 +1,75 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below came with a
+case that failed on the plan as it then stood. The plan and the specification
+carry the fixes. A second set of cases (S1 to S5) came later from a reading of
+the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - binary32 1.0/3.0 in RNE with 13 iterations: the quotient 1/6 leads at 2^-3, so the round bit is lost and the result is ``0x3EAAAAAA``, not ``0x3EAAAAAB``
+     - high
+     - iteration counts derived from the start-up: 28 (binary64), 14 (binary32), 7 (binary16)
+     - bench ``+test=directed`` (1.0f/3.0f RNE is ``0x3EAAAAAB``), random binary32 divides with x < d in RNE and RMM in ``+test=random``
+   * - R2
+     - the top's own cells are far over 15,000: the sideband alone is 8,704 flops and about 4,400 cells of head read muxes
+     - high
+     - the top is counted at about 24,000 cells and the column is sized for it
+     - first synthesis of the top, count by unit in ``runs/``
+   * - R3
+     - the tile outline is too small for 54%: scan, placement, tree and repair grow 3,500 um2 to 4,200 to 4,900 um2, or 58 to 68% of 92 x 78 um
+     - high
+     - outline sized from the first placed tile with scan flops and repair, plus 10%
+     - utilization of the placed tile in ``runs/``
+   * - R4
+     - a synchronous reset cannot clear state behind a closed clock gate: after ``rst_n`` alone, stale valid bits in gated rows drain old values early and a stale tile entry returns a credit never issued
+     - high
+     - clock gates on data registers only. Valid, busy, pointer and credit state on the ungated clock. Every gate's enable includes the reset
+     - bench ``+test=core_reset`` (``rst_n`` alone with the reorder buffers full and engines mid-element), gate-level runs from all ones, four-state reset simulation
+   * - R5
+     - a port takes a transfer after reset asserts: with ``req0_valid`` and ``req0_ready`` at 1 the core counts an element that the reset then loses
+     - medium
+     - handshake outputs ANDed with the domain's reset synchronizer output, stated in ``interface.rst``
+     - bench ``+test=core_reset`` and ``+test=cfg_reset``: each reset asserted mid-cycle with valid held, and an access in the first cycle after release
+   * - S1
+     - after ``rst_n`` alone a disabled tile gets work until the settings cross again, because the core copy resets to all enabled
+     - high
+     - the core domain opens its ports only after it has loaded the current settings, or the reset values if the register domain is in reset
+     - bench ``+test=core_reset``; assertion in the scheduler that no element goes to a disabled tile or before settings load
+   * - S2
+     - asynchronous reset assertion gates ``res0_valid`` at any phase of ``clk``, so the running core can sample it inside its setup window
+     - medium
+     - assertion synchronized as well as release, through two plain flops, and the same output drives the logic and the handshake gates
+     - bench ``+test=core_reset`` and ``+test=cfg_reset``: handshake outputs checked steady between edges
+   * - S3
+     - the register port's handshake has two readings, and a master that keeps ``cfg_req`` high loses its second access on a four-phase block
+     - medium
+     - one access completes at each edge with ``cfg_req`` and ``cfg_ack`` both 1; ``cfg_ack`` lasts one cycle an access
+     - bench ``+test=registers``: back-to-back accesses with ``cfg_req`` held at 1
+   * - S4
+     - the drop along a tile's M5 straps between M6 crossings is in neither IR share: at 27 um spacing 4.1 mV (0.65%) more, so levels passing at 1.0% and 2.0% total 3.65%
+     - medium
+     - the top's M6 strap positions fixed before the tile is hardened, and the tile's IR analysis fed only at those crossings
+     - not built yet: the tile's IR analysis fed at the M6 crossings, with the total drop script
+   * - S5
+     - an issue share written as 0 is undefined     m and can hang a core whose requests are never issued
+     - edium    a
+     - written 0 is stored and read back as 1      b
+     - ench ``+test=registers``: 0 written while that core has requests waiting
+
+Two notes from the review bind the design without being faults. A tile's
+enable only stops new issue to it, and never stops or gates a tile that holds
+elements, since that would stall every core's in-order drain. The 29-cycle
+engine period holds only if the last iteration writes the staging register
+directly: a separate hand-off cycle gives 36/30 = 1.200 results a cycle, which
+misses once the fill time is counted.

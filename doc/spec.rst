@@ -1,0 +1,359 @@
+Vaquita-DSU specification
+=========================
+
+Vaquita-DSU is the shared vector floating-point divide and square-root unit of
+a four-core cluster. Each of the processor's 24 clusters has one, placed
+between its two core pairs. It takes binary64, binary32 and binary16 elements
+from the four cores, computes them on twelve identical tiles of radix-4
+recurrence engines, and returns each core's results in element order through
+a reorder SRAM for that core. It is built in the ASAP7 PDK and closed at
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C).
+
+What the cores and software see at the ports and registers is given in
+``interface.rst``. This page gives how the block is built and the sizes and
+margins behind it.
+
+Levels
+------
+
+The block is hardened in two levels. The tile is a partition that is placed
+twelve times, and the top holds the tiles, four SRAMs and its own logic.
+
+=========  ================  ================================  ===========================
+Level      RTL module        Contents                          Instances
+=========  ================  ================================  ===========================
+top        ``vaquita_dsu``   request queues, scheduler,        one
+                             return path, reorder buffers,
+                             register port
+tile       ``dsu_tile``      pre-normalizer, operand file,     ``u_tile_0`` to ``u_tile_11``
+                             ``ENGINES`` engines, rounder
+=========  ================  ================================  ===========================
+
+Tiles 0 to 5 form the north row and tiles 6 to 11 the south row, each numbered
+from west to east. Tiles 0, 1, 2, 6, 7 and 8 are the west half. The tile
+parameter ``ENGINES`` sets the number of engines (3 by default, 2 to 4 allowed)
+and is the one sizing parameter of the block. The top instantiates the tiles
+without overriding it.
+
+Clocks and modes
+----------------
+
+=============  ===========  ========================================
+Clock          Period       Domain
+=============  ===========  ========================================
+``clk``        1.111 ns     everything but the register port
+``cfg_clk``    4.0 ns       register port and its registers
+=============  ===========  ========================================
+
+The two clocks are asynchronous. Only two things cross between them: the
+settings (tile enables and issue shares, from ``cfg_clk`` to ``clk``) and a few
+status bits (back to ``cfg_clk``). Both cross through two-stage synchronizers
+with a four-phase handshake, and the data words are held steady while the
+request is up, so no bus is ever sampled while it changes.
+
+There are two modes. In ``func`` the clocks run at the periods above and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at 10 ns.
+Capture is timed in ``func``. Timing margins are 33 ps of setup uncertainty and
+8 ps of hold uncertainty on both clocks, with 5% on-chip variation on cells
+and nets, and 10% on the SRAMs, whose library has a typical view only.
+
+Data flow
+---------
+
+An element goes through the block as follows.
+
+#. Request queue. Each core's request enters a two-entry skid buffer in the
+   center column. ``req<n>_ready`` comes from a register. A request is taken
+   only when the core has a free reorder slot, and it takes the next slot
+   (0 to 127) in order. Its tag is written into that slot's sideband.
+#. Scheduler. A weighted round robin over the four cores picks up to two
+   elements a cycle, one for each half of the block. Issue port W feeds the
+   six west tiles and issue port E the six east tiles. A core issues at most
+   one element a cycle. Within a half, the element goes to the enabled tile
+   with the most free operand-file entries, which the top tracks by credits.
+#. Tile input. The issue bus (op, fmt, rm, both operands, core and slot, 144
+   bits) is registered at the tile's edge.
+#. Pre-normalizer. In two stages it unpacks the operands, checks NaN-boxing,
+   classifies them, normalizes subnormals and forms the result exponent. It
+   then writes the element into a free operand-file entry. Special operands
+   (zero, infinity, NaN, a negative radicand, reserved codes) skip the engines.
+#. Operand file. Eight entries of standard cells, with two write ports (issue
+   and rounded result), one read port for each engine and one for return. An
+   entry is held from issue until its result has been returned.
+#. Engine. Each engine runs the radix-4 recurrence described below. A waiting
+   entry is given to a free engine oldest first.
+#. Rounder. Two stages shared by the engines. It resolves the final
+   residual's sign and zero, selects Q or QM, normalizes, denormalizes an
+   underflowing result, rounds by ``rm``, packs the format, sets the flags and
+   writes the result into the entry.
+#. Return. Each tile has its own return bus (value, flags, core and slot, 78
+   bits) into a return register in the center. For each core one returned
+   result a cycle is written into its reorder SRAM at its slot, with its flags
+   into the sideband, and the tile's credit is given back.
+#. Reorder and drain. For each core, the SRAM holds the 64-bit values and a
+   sideband in standard cells holds a valid bit, the flags and the tag of each
+   of the 128 slots. The head slot is read when it is valid and drains through
+   a short output queue to ``res<n>``, one result a cycle.
+
+Recurrence
+~~~~~~~~~~
+
+The engines use the minimally redundant radix-4 SRT recurrence shared between
+division and square root, with on-the-fly conversion of the result, following
+sections 2 and 3 and Figures 1 and 7 of *A fast low-power shared division and
+square-root architecture* (the reference paper on GST and SRT division and
+square root). We use the SRT form, which needs no prescaling. Quotient digits
+are taken from {-2, -1, 0, 1, 2}. The residual is kept in carry-save form, and
+each digit is selected from a truncated estimate of it and three bits of the
+divisor (or of the partial root). The converter keeps Q and QM = Q - ulp, so
+the negative digits and the final correction need no carry-propagate adder.
+Square root uses the same residual path, with its root multiple formed from Q
+and QM.
+
+The residual starts at x/4, so a quotient lies in (1/8, 1/2) and its leading
+one is at 2^-2 or 2^-3. The result needs its significand, a round bit and
+those two leading positions, so the counts are:
+
+==========  ===============  ==========  ===============
+Format      Significand      Iterations  Engine cycles
+==========  ===============  ==========  ===============
+binary64    53 bits          28          29
+binary32    24 bits          14          15
+binary16    11 bits          7           8
+==========  ===============  ==========  ===============
+
+The extra cycle is the operand load. For example, 1.0f/3.0f gives the quotient
+1/6, whose leading one is at 2^-3. Fourteen iterations give bits down to 2^-28,
+which hold the 24 significand bits and the round bit, so the result rounds to
+``0x3EAAAAAB`` in RNE. With thirteen iterations the round bit is lost and the
+result is ``0x3EAAAAAA``.
+
+Each iteration (digit selection, multiple select and carry-save add) must fit
+in one cycle. Splitting it would add 28 cycles to a binary64 element and break
+the latency limit. The last iteration writes the engine's staging register
+directly, and the next element is loaded in the following cycle, so an engine
+that always has work delivers one binary64 result every 29 cycles.
+
+Latency
+~~~~~~~
+
+The planned binary64 latency without contention, from the edge that takes the
+request to the first edge with ``res<n>_valid`` at 1, is 41 cycles against a
+limit of 44.
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+skid buffer and scheduler into issue register  1
+issue bus into the tile's input register       1
+pre-normalizer and operand-file write          2
+engine, binary64 (load and 28 iterations)      29
+rounder and entry write                        2
+tile return register and center return         2
+SRAM write and valid, head read, read data     3
+output register to ``res<n>_valid``            1
+total                                          41
+=============================================  ======
+
+The three spare cycles are held for a register stage that timing closure may
+need on a long wire (the issue and return buses cross up to three tiles).
+
+Throughput
+~~~~~~~~~~
+
+Thirty-six engines give at most 36/29 = 1.241 binary64 results a cycle. The
+sustained workload must reach 1.2 (0.4 a cycle for each engine per tile), so
+every engine must be busy at least 96.7% of the time once the pipeline has
+filled, and an engine may not idle between elements. Eight entries a tile are
+enough for that: three computing, three waiting and two in rounding, return
+and credit return. Issue (two a cycle), return writes (one a cycle for each
+core) and drain (one a cycle for each core) all exceed the demand. A single
+core is limited by its own ports to one result a cycle.
+
+Reorder buffers
+~~~~~~~~~~~~~~~
+
+Each core has a 128-slot reorder buffer. Its values sit in a 1R1W 128x64 SRAM
+(the kit's ``fakeregfile_128x64``, behind the wrapper ``dsu_sram_128x64``).
+Its sideband holds 17 bits a slot: the valid bit, which is on the ungated
+clock and reset, and the flags and tag, which need no reset and sit in rows
+gated by their own write enables. The tag is written when the request is
+taken and the flags when the result returns, so each row has two gates. A slot
+is freed when its value is read at the head.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit behind the wrapper ``dsu_clock_gate`` (one kit ICG cell), one
+for each engine datapath, each operand-file entry and each sideband row and
+field. They gate data registers only. Valid, busy, pointer and credit state
+stays on the ungated clock, because a synchronous reset cannot reach a
+register whose gate is closed. Every gate's enable also includes its domain's
+reset, and ``scan_en`` forces every gate open.
+
+Resets
+------
+
+``rst_n`` (core domain) and ``cfg_rst_n`` (register domain) are active low.
+Each passes through a two-stage synchronizer of plain flops, in assertion as
+well as in release, and the synchronized reset is used synchronously by all
+logic of its domain. The handshake outputs of a domain are ANDed with the
+synchronizer's output. The reset of the logic and the fall of the handshake
+outputs therefore happen at the same edge, so no port takes a transfer while
+the logic behind it is in reset, and no output changes between clock edges.
+We do not use asynchronous assertion, because a handshake output that falls
+at any phase of the clock can reach a running core's registers inside their
+setup window. There are no asynchronously reset flops in the block, which
+also suits the kit, whose scan flops have no asynchronous reset.
+
+The tiles get the core-domain reset from a register in the top and register
+it once more on entry. The top opens its request ports no earlier than eight
+cycles after its own release, so every tile is out of reset before its first
+element arrives.
+
+A reset of one domain alone leaves the other running:
+
+- ``rst_n`` alone discards every element in flight, from the skid buffers to
+  the output queues. The settings that the core domain holds are reset too,
+  so its request ports stay closed until it has loaded the current settings
+  from the register domain. If the register domain is itself in reset, the
+  core domain loads the reset values instead. Without this, a tile that
+  software has disabled (a faulty one, say) would get work in the ten or more
+  cycles that the settings take to cross again.
+- ``cfg_rst_n`` alone returns the registers to their reset values. The core
+  domain keeps the settings it holds until the register domain is out of
+  reset and its reset values cross.
+
+Scan
+----
+
+Every flip-flop except those of the reset synchronizers is a scan flop. Each
+tile has four chains with declared ports (``scan_en``, ``scan_in[3:0]``,
+``scan_out[3:0]``). The top joins chain k of the twelve tiles in turn with a
+share of its own ``clk`` registers into top chain k (0 to 3), and its
+``cfg_clk`` registers into chain 4, so each chain runs on one clock. Chains
+are stitched by location after placement.
+
+Floorplan
+---------
+
+The outline is 4:1, with its height set by the gap between the two core pairs.
+Tiles sit in two rows of six. The top's control column, which also holds the
+four SRAMs, runs at full height between the third and fourth tiles of each row.
+
+Tile size
+~~~~~~~~~
+
+The tile's outline is sized from the cell area of the first placed tile with
+scan flops, after placement repair, plus about 10% for the clock tree and hold
+buffers, at 54% utilization. Before that run we estimate it as follows. A tile
+of 26,000 cells is about 3,500 um2 of cells after synthesis. Scan adds 11 to
+13%, and placement, the tree and repair 8 to 24% more, so about 4,400 um2 is
+placed. At 54% the tile is about 8,100 um2. Its width must be a multiple of
+0.432 um and its height a multiple of 2.16 um, so that mirrored copies stay on
+the routing tracks, which gives 98.928 x 82.08 um (229 x 0.432 and 38 x 2.16).
+
+Die size
+~~~~~~~~
+
+=======================================  =========================
+Item                                     Size
+=======================================  =========================
+three tiles and two 5 um channels        3 x 98.93 + 2 x 5 = 306.8 um
+both sides                               613.6 um
+two 5 um channels beside the column      10 um
+control column                           65 um
+die width                                about 689 um
+two tile rows and an 8 um row channel    2 x 82.08 + 8 = 172.2 um
+=======================================  =========================
+
+The die is about 689 x 172 um, which is the 4:1 outline. Every channel is at
+most 10 um wide and holds only top-level repeaters, tap cells and port buffers.
+
+The column is 65 x 172 um (11,180 um2). The four SRAMs take 1,124 um2 of it,
+and the top's own cells (about 24,000, or about 5,000 um2) fill about half of
+the rest.
+
+Placement of the tiles and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ===================================================
+Item                         Place
+===========================  ===================================================
+tiles, west half             mirrored (MY) so that their bus pins face the column,
+                             south row also flipped (MX)
+tiles, east half             R0, bus pins facing the column, south row MX
+tile bus pins                on the tile edge that faces the column, on M4
+tile clock, reset and scan   middle of the tile edge that faces the row channel
+SRAM of core 0, 1, 2, 3      north-west, north-east, south-west and south-east
+                             corners of the column, pins facing its middle
+core 0 and 1 ports           north edge, each within 120 um centred at x = W/4
+                             and 3W/4
+core 2 and 3 ports           south edge, mirrored
+register port, clocks,       west edge
+resets, scan
+===========================  ===================================================
+
+Core ports reach the column over the tiles on M6 and M7, with a port buffer in
+the nearest channel and the first register in the column. Tile buses cross
+the tiles on M6 and drop into the channel at the tile's pin edge. At the
+column's west boundary about 1,300 wires cross (issue 288, return 474, core
+ports 458 and control) a height where M6 has about 2,690 tracks, so the top's
+M6 power straps are kept sparse there. Inside the tile, the pre-normalizer
+and rounder sit at the pin edge, the operand file in the middle of the height
+and the engines beyond it, so each read port runs a short way to its engine.
+
+Tiles route signals on M1 to M5 and the top on M1 to M7.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the west edge. A trunk runs along the row channel to the
+column. From there balanced branches reach the column's registers and the
+twelve tile clock pins, with each tile's own insertion delay subtracted, so
+that the registers at both ends of a tile bus are clocked together.
+``cfg_clk`` has its own small tree in the column.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile grid has M1 and M2 rails and M5 straps, which are its supply pins.
+The top adds M6 straps that join the tiles' M5 straps, and M7, M8 and M9 above.
+The chip feeds the block from bump sites on a 50 um array for each rail, the
+VDD and VSS arrays offset by 25 um, and these are the top's power sources.
+
+The static drop limit of 3% (18.9 mV at 0.63 V) is shared between the levels,
+because their drops add: 1.0% for the tile and 2.0% for the top, with 4 mW for
+each SRAM. The tile's M5 straps are fed in the top only where M6 straps cross
+them. The current that flows along M5 between two crossings drops voltage in
+neither a tile analysis fed over its whole straps nor a top analysis that
+stops at the crossings. For example, at 3 ohm/um, 15 uA/um and crossings 27 um
+apart, that is 3 x 15e-6 x 27^2 / 8 = 4.1 mV, or 0.65%. The top's M6 strap
+positions are therefore fixed before the tile is hardened, and the tile's IR
+analysis is fed only at those M5 crossings, in each orientation used.
+
+Targets
+-------
+
+==========================================  ===========  ==========================
+Target                                      Limit        Measured by
+==========================================  ===========  ==========================
+clock, ``clk``                              1.111 ns     sign-off, every corner
+binary64 latency without contention         44 cycles    testbench latency run
+sustained binary64 results a cycle          1.2          testbench workload run
+tile utilization                            54%          own script
+channels between partitions                 10 um        own script
+SLVT share of cells, each level             32%          own script
+static IR drop, tile plus top               3% a rail    sign-off and own script
+operand file share of tile cell area        35%          own script
+timing exceptions on operand-file paths     none         own script
+==========================================  ===========  ==========================
+
+Size
+----
+
+The tile is estimated at 26,000 cells with three engines. Its cells are
+counted at the first synthesis, after which ``ENGINES`` is set within 2 to 4
+to come nearest that size. The top's own cells are estimated at about 24,000,
+because the reorder sideband alone (8,704 flops and the head read muxes) is
+about 13,000 cells. The counts of the first synthesis are in ``runs/``.
