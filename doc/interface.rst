@@ -73,7 +73,7 @@ steady from the cycle in which it raises valid until the transfer. ``req<n>_read
 may rise and fall without a request waiting, and the core must not wait for it
 before raising ``req<n>_valid``. While ``res<n>_valid`` is 0, ``res<n>_data``
 holds the word that was last offered on the port. It is undefined before the
-first result after power-up.
+first result after power-up, and from a core-domain reset until the next result.
 
 A core can send one request a cycle. Results for a core come back in the order
 of its requests, one a cycle at most, whatever their formats and operations.
@@ -171,11 +171,15 @@ Bits that the table does not name read as 0 and ignore writes.
 ``ISSUE_SHARE``
   Each core's weight in the issue scheduler, 1 to 15. In each round a core with
   waiting elements is given up to its weight in issue turns before the round
-  starts again. A written 0 is stored and read back as 1.
+  starts again. A written 0 is stored and read back as 1. With equal shares and
+  every core waiting, two elements are issued a cycle. Near the end of a round
+  with unequal shares only one core may be left with turns, and it issues one
+  element a cycle.
 
 ``STATUS``
-  Bit 0 is 1 when the core domain is out of reset and has loaded its settings,
-  as seen through a synchronizer. Bit 1 is 1 from a write to ``TILE_ENABLE`` or
+  Bit 0 is 1 when the request ports are open: the core domain is out of reset,
+  has loaded its settings and has waited its eight cycles. It is seen through a
+  synchronizer, so it follows the core domain by a few ``cfg_clk`` cycles. Bit 1 is 1 from a write to ``TILE_ENABLE`` or
   ``ISSUE_SHARE`` until that value is in use in the core domain.
 
 Settings crossing

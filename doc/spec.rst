@@ -69,8 +69,12 @@ An element goes through the block as follows.
 #. Scheduler. A weighted round robin over the four cores picks up to two
    elements a cycle, one for each half of the block. Issue port W feeds the
    six west tiles and issue port E the six east tiles. A core issues at most
-   one element a cycle. Within a half, the element goes to the enabled tile
-   with the most free operand-file entries, which the top tracks by credits.
+   one element a cycle. Within a half, the element goes to an enabled tile
+   with free operand-file entries, which the top tracks by credits. A tile with
+   at least six free entries (so an engine is idle) is preferred, then one with
+   at least three, then any, each time the lowest index first. These three
+   classes are cheaper to compare than a full "most free entries" search, which
+   was on the scheduler's longest path.
 #. Tile input. The issue bus (op, fmt, rm, both operands, core and slot, 144
    bits) is registered at the tile's edge.
 #. Pre-normalizer. In two stages it unpacks the operands, checks NaN-boxing,
