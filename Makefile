@@ -1,0 +1,134 @@
+# Vaquita-DSU build: synthesis and layout of the tile partition and the top
+
+THREADS ?= 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+# ENGINES overrides the tile's RTL default, for cell counts only
+# (make synth-tile ENGINES=4 BUILD=build/engines_4)
+ENGINES ?=
+
+TILE := dsu_tile
+TOP := vaquita_dsu
+ROOT := $(CURDIR)
+OUT := $(ROOT)/$(BUILD)
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE synth-tile synth-top abstract-tile
+all: place-top
+FORCE:
+
+# kit files outside the cell libraries
+SRAM := fakeregfile_128x64
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# RTL of each level; the top reads the tile as a black box
+TILE_RTL := $(shell tclsh scripts/rtl_files.tcl rtl $(TILE) 2>/dev/null)
+TOP_RTL := $(shell tclsh scripts/rtl_files.tcl rtl $(TOP) $(TILE) 2>/dev/null)
+
+# Synthesis
+# synth_rules LEVEL,TARGET,RTL,BLACK_BOXES,MACRO_LIBS,MACRO_LEFS,PARAMETERS
+define synth_rules
+$(OUT)/$(1)/synth/inputs.sha: FORCE
+	@mkdir -p $$(@D)
+	@scripts/stamp $$@ $(3) constraints/$(1).sdc tools/synth.tcl -- "$(7)" "$(5)"
+
+$(OUT)/$(1)/synth/$(1).v: $(OUT)/$(1)/synth/inputs.sha
+	@echo "synthesis of $(1): $(OUT)/$(1)/synth/synth.log"
+	@rm -rf $(OUT)/$(1)/synth/stages $(OUT)/$(1)/synth/hints
+	@LEVEL=$(1) SYNTH_DIR=$(OUT)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(3)" TOP_RTL=rtl/$(1).sv BLACK_BOXES="$(4)" \
+	  MACRO_LIBS="$(5)" MACRO_LEFS="$(6)" RTL_PARAMETERS="$(7)" \
+	  SDC_FILE=$(ROOT)/constraints/$(1).sdc SDC_DIR=$(SIGNOFF_DIR) \
+	  $(SYNTH_RUN) > $(OUT)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 $(OUT)/$(1)/synth/synth.log; exit 1; }
+	@tclsh scripts/cell_count.tcl $$@ $(CELL_LEFS) $(6) > $(OUT)/$(1)/synth/cells_by_unit.rpt
+	@cat $(OUT)/$(1)/synth/cells_by_unit.rpt
+
+$(2): $(OUT)/$(1)/synth/$(1).v
+endef
+
+$(eval $(call synth_rules,$(TILE),synth-tile,$(TILE_RTL),,,,$(if $(ENGINES),ENGINES=$(ENGINES))))
+$(eval $(call synth_rules,$(TOP),synth-top,$(TOP_RTL),$(TILE),$(SRAM_LIB),$(SRAM_LEF),))
+
+# Layout stages
+# Each stage reads the previous checkpoint and writes its own .odb and .def,
+# reports and log under build/LEVEL/STAGE.
+# stage_rules LEVEL,FLOW,STAGE,PREVIOUS,PREVIOUS_RESULT,EXTRA_INPUTS,EXTRA_ENVIRONMENT
+define stage_rules
+$(OUT)/$(1)/$(3)/inputs.sha: $(OUT)/$(1)/$(4)/inputs.sha $(6) FORCE
+	@mkdir -p $$(@D)
+	@scripts/stamp $$@ $$< $(sort $(wildcard flow/common/*.tcl)) flow/$(2)/settings.tcl flow/$(2)/$(3).tcl constraints/$(1).sdc $(6)
+
+$(OUT)/$(1)/$(3)/$(1).odb: $(OUT)/$(1)/$(3)/inputs.sha | $(5)
+	@echo "$(3) of $(1): $(OUT)/$(1)/$(3)/$(3).log"
+	@rm -f $$@ $(OUT)/$(1)/$(3)/$(1).def
+	@mkdir -p $(OUT)/$(1)/$(3)/reports
+	@LEVEL=$(1) STAGE=$(3) STAGE_DIR=$(OUT)/$(1)/$(3) INPUT_DB=$(OUT)/$(1)/$(4)/$(1).odb \
+	  NETLIST=$(OUT)/$(1)/synth/$(1).v SDC_FILE=$(ROOT)/constraints/$(1).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) $(7) \
+	  $(PNR_RUN) flow/$(2)/$(3).tcl > $(OUT)/$(1)/$(3)/$(3).log 2>&1 \
+	  || { tail -20 $(OUT)/$(1)/$(3)/$(3).log; exit 1; }
+	@test -f $(OUT)/$(1)/$(3)/$(1).def
+	@cat $(OUT)/$(1)/$(3)/reports/summary.rpt 2>/dev/null || true
+
+$(3)-$(2): $(OUT)/$(1)/$(3)/$(1).odb
+.PHONY: $(3)-$(2)
+endef
+
+# layout picture, drawn from the stage's DEF by OpenROAD's own viewer
+# picture_rules LEVEL,STAGE,EXTRA_LEFS
+define picture_rules
+$(OUT)/$(1)/$(2)/$(1).png: $(OUT)/$(1)/$(2)/$(1).odb
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/$(1)/$(2)/$(1).def IMAGE=$$@ \
+	  LEF_FILES="$(CELL_LEFS) $(3)" openroad -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(OUT)/$(1)/$(2)/picture.log 2>&1
+endef
+
+$(eval $(call stage_rules,$(TILE),tile,floorplan,synth,$(OUT)/$(TILE)/synth/$(TILE).v,,))
+$(eval $(call stage_rules,$(TILE),tile,pdn,floorplan,$(OUT)/$(TILE)/floorplan/$(TILE).odb,,))
+$(eval $(call stage_rules,$(TILE),tile,place,pdn,$(OUT)/$(TILE)/pdn/$(TILE).odb,,))
+$(eval $(call picture_rules,$(TILE),place,))
+place-tile: $(OUT)/$(TILE)/place/$(TILE).png
+
+# Tile abstract for the top: LEF, and Liberty at each corner in a session of its own
+TILE_VIEWS := $(addprefix $(OUT)/$(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib)
+
+$(OUT)/$(TILE)/abstract/inputs.sha: $(OUT)/$(TILE)/place/inputs.sha FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/tile/abstract.tcl constraints/$(TILE).sdc constraints/$(TILE).views.sdc
+
+$(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/place/$(TILE).odb
+	@echo "abstract of $(TILE): $(OUT)/$(TILE)/abstract/"
+	@for corner in slow typical fast; do \
+	  LEVEL=$(TILE) STAGE=abstract STAGE_DIR=$(OUT)/$(TILE)/abstract INPUT_DB=$(OUT)/$(TILE)/place/$(TILE).odb \
+	    SDC_FILE=$(ROOT)/constraints/$(TILE).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
+	    HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) CORNER=$$corner \
+	    $(PNR_RUN) flow/tile/abstract.tcl > $(OUT)/$(TILE)/abstract/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(OUT)/$(TILE)/abstract/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-tile: $(TILE_VIEWS)
+
+# Top stages, from the tile's abstract
+TILE_ABSTRACT := $(OUT)/$(TILE)/abstract
+TOP_STAGE_ENV := MACRO_LEFS="$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" \
+  MACRO_LIBS_SS="$(SRAM_LIB) $(TILE_ABSTRACT)/$(TILE)_ss.lib" \
+  MACRO_LIBS_TT="$(SRAM_LIB) $(TILE_ABSTRACT)/$(TILE)_tt.lib" \
+  MACRO_LIBS_FF="$(SRAM_LIB) $(TILE_ABSTRACT)/$(TILE)_ff.lib"
+TOP_FLOORPLAN_INPUTS += $(OUT)/$(TILE)/abstract/inputs.sha
+
+-include flow/top/top.mk
+
+$(eval $(call stage_rules,$(TOP),top,floorplan,synth,$(OUT)/$(TOP)/synth/$(TOP).v $(TILE_VIEWS),$(TOP_FLOORPLAN_INPUTS),$(TOP_STAGE_ENV)))
+$(eval $(call stage_rules,$(TOP),top,pdn,floorplan,$(OUT)/$(TOP)/floorplan/$(TOP).odb,$(TOP_PDN_INPUTS),$(TOP_STAGE_ENV)))
+$(eval $(call stage_rules,$(TOP),top,place,pdn,$(OUT)/$(TOP)/pdn/$(TOP).odb,$(TOP_PLACE_INPUTS),$(TOP_STAGE_ENV)))
+$(eval $(call picture_rules,$(TOP),place,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef))
+place-top: $(OUT)/$(TOP)/place/$(TOP).png
+
+-include model/model.mk tb/tb.mk

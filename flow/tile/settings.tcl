@@ -1,0 +1,34 @@
+# dsu_tile settings by stage of the flow
+
+# floorplan
+# Width is a multiple of 0.432 um and height of 2.16 um, so that copies
+# mirrored about either axis stay on the site and track grid.
+set tile_width 78.624
+set tile_height 69.12
+set core_margin_x 0.54
+set core_margin_y 1.08
+set bus_pins {issue_* ret_*}
+# In tiles 2, 3, 8 and 9 the upper part of the west edge faces a reorder SRAM
+# (33.6 um and its halo), so the bus pins keep to the lower part.
+set bus_pin_window [list 1.62 [expr {$tile_height - 36.72}]]
+set bus_pin_layer M4
+set control_pins {clk rst_n scan_*}
+set control_pin_layer M3
+set control_pin_span 20.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set scan_enable scan_en
+set scan_exclude {}
+
+# power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# placement
+set signal_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.62

@@ -1,0 +1,181 @@
+# Top level placement: pins, then the top's own cells in the column
+
+source $::env(FLOW_DIR)/common/checkpoint.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+load_checkpoint
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Wire estimates
+# Nets in the column are short and run low, while those that cross the tiles
+# run on M6 and M7. Estimated on M4 and M5, placement timing stays on the safe
+# side of what the global router's wires give, where M6 and M7 values were
+# some 50 ps too hopeful.
+set_wire_rc -signal -layers $signal_estimate_layers
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# Column and row channel, from where the tiles stand
+set tile_master [$db findMaster $tile_cell]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set west_tiles [$die xMin]
+set east_tiles [$die xMax]
+set channel_bottom [$die yMin]
+set channel_top [$die yMax]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $middle_x} {
+    set west_tiles [expr {max($west_tiles, [$box xMax])}]
+  } else {
+    set east_tiles [expr {min($east_tiles, [$box xMin])}]
+  }
+  if {[$box yMax] < $middle_y} {
+    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+  } else {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
+set column_west [expr {[microns $west_tiles] + $column_channel}]
+set column_east [expr {[microns $east_tiles] - $column_channel}]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# Pins
+# Pins are placed once the grid is in, so that they keep off its straps.
+# Each core's ports are spread in bus order over a window centred at a
+# quarter point of the north edge (cores 0 and 1) or the south edge (cores 2
+# and 3). They are placed by hand, since the pin placer takes no slot over a
+# tile that touches the die edge, and they skip the tracks under the straps.
+set tech [ord::get_db_tech]
+set pin_layer [$tech findLayer $core_pin_layer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
+        lappend straps [list [expr {[$box xMin] - $track_step}] [expr {[$box xMax] + $track_step}]]
+      }
+    }
+  }
+}
+
+set half_window [expr {round($core_port_window / 2 * $dbu)}]
+foreach core {0 1 2 3} {
+  set centre [expr {round([$die xMax] * ($core % 2 == 0 ? 0.25 : 0.75))}]
+  set free {}
+  set first [expr {int(ceil(($centre - $half_window - $track_origin) / double($track_step)))}]
+  set last [expr {int(floor(($centre + $half_window - $track_origin) / double($track_step)))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set x [expr {$track_origin + $track * $track_step}]
+    set covered 0
+    foreach strap $straps {
+      if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend free $x
+    }
+  }
+
+  set names [lsort -dictionary [lmap port [get_ports "req${core}_* res${core}_*"] {get_full_name $port}]]
+  if {[llength $names] > [llength $free]} {
+    error "core $core has [llength $names] ports for [llength $free] free tracks"
+  }
+  set y [expr {$core < 2 ? [microns [$die yMax]] : [microns [$die yMin]]}]
+  set spacing [expr {double([llength $free]) / [llength $names]}]
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set x [lindex $free [expr {int(($index + 0.5) * $spacing)}]]
+    place_pin -pin_name [lindex $names $index] -layer $core_pin_layer \
+      -location [list [microns $x] $y] -force_to_die_boundary
+  }
+}
+
+# The register port, clocks, resets and scan enter on the west edge in the
+# row channel, where the clock trunk starts. The pin placer keeps them off
+# the grid's straps.
+set west_names {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![string match req* $name] && ![string match res* $name]} {
+    lappend west_names $name
+  }
+}
+set_io_pin_constraint -pin_names $west_names \
+  -region [format "left:%.3f-%.3f" [microns $channel_bottom] [microns $channel_top]]
+place_pins -hor_layers $west_pin_layers -ver_layers $core_pin_layer
+
+# Global placement
+# The channels are closed while the logic spreads, so that it stays in the
+# column. They open again for the port buffers and repeaters of the repair.
+set closed [list \
+  [create_blockage -region [list 0 0 $column_west $die_height]] \
+  [create_blockage -region [list $column_east 0 $die_width $die_height]]]
+hook place_start
+global_placement -timing_driven -density $place_density
+foreach blockage $closed {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+hook place_end
+check_placement -verbose
+global_connect
+check_supplies
+
+# Reports
+estimate_parasitics -placement
+report_stage
+
+set column_west_dbu [expr {round($column_west * $dbu)}]
+set column_east_dbu [expr {round($column_east * $dbu)}]
+set column_cells 0.0
+set channel_cells 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set inside [expr {$centre > $column_west_dbu && $centre < $column_east_dbu}]
+  if {[$master isBlock]} {
+    if {$inside} {
+      set sram_area [expr {$sram_area + $area}]
+    }
+  } elseif {$inside} {
+    set column_cells [expr {$column_cells + $area}]
+  } else {
+    set channel_cells [expr {$channel_cells + $area}]
+  }
+}
+set column_area [expr {($column_east - $column_west) * $die_height}]
+set report [open $::env(STAGE_DIR)/reports/column.rpt w]
+puts $report [format "column               x %.3f to %.3f, %.1f um2" $column_west $column_east $column_area]
+puts $report [format "SRAM area            %.1f um2" $sram_area]
+puts $report [format "cells in the column  %.1f um2 (taps included)" $column_cells]
+puts $report [format "column utilization   %.1f%%" [expr {100.0 * $column_cells / ($column_area - $sram_area)}]]
+puts $report [format "cells in channels    %.1f um2" $channel_cells]
+close $report
+
+save_checkpoint

@@ -1,0 +1,89 @@
+# Settings of the top level's layout, by stage (um unless named otherwise)
+
+# Floorplan
+set tile_cell dsu_tile
+set sram_cell fakeregfile_128x64
+set site_name asap7sc7p5t
+
+# The die is 4:1 and the column takes what the tiles and channels leave of
+# the width. Channels are multiples of the tile grid (0.432 x 2.16), so that
+# every tile lands on that grid as well.
+set aspect_ratio 4.0
+set tile_grid_x 0.432
+set tile_grid_y 2.16
+set tile_channel 5.184
+set column_channel 5.184
+set row_channel 8.64
+
+# narrowest column that still holds the top's own cells
+set column_min_width 60.0
+
+# The reorder SRAM of a core is found by the core number in its instance path.
+set sram_core_pattern {g_reorder\\?\[(\d)}
+
+# rows kept off the macros' edges
+set macro_row_halo_x 1.08
+set macro_row_halo_y 0.54
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Reset synchronizers stay plain flops, because no scan flop of the kit has an
+# asynchronous reset.
+set scan_enable scan_en
+set scan_exclude {*reset_sync*}
+
+# pins
+set core_port_window 120.0
+set core_pin_layer M7
+set west_pin_layers {M4 M6}
+
+# Power grid
+set rail_width 0.018
+
+# M5 straps over the column and channels, where the top has rows of its own
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 1.5
+
+# The M6 straps are placed alike over every tile. Their centres are counted
+# from the tile's edge that faces the row channel, which is y = 0 of the
+# tile's own LEF in all twelve orientations, and pdngen takes an offset as a
+# strap's centre. The tile's IR analysis takes its sources at these crossings
+# with its M5 straps.
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_first_vdd 2.7
+set m6_first_vss 8.1
+
+# one pair in the row channel, from the south tiles' edge
+set m6_channel_vss 2.16
+set m6_channel_vdd 6.48
+
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 5.4
+
+set m8_width 1.6
+set m8_pitch 21.6
+set m8_offset 4.0
+
+# Bumps stand on a 50 um array for each rail, VSS 25 um to the east of VDD,
+# and each M9 strap runs under one column of them (centres at x = 25 + 50k
+# for VDD).
+set bump_pitch 50.0
+set bump_first_vdd 25.0
+set m9_width 1.6
+
+# cut pitches that keep the upper vias apart by the deck's spacing
+set v6_cut_pitch 0.078
+set v7_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set signal_estimate_layers {M4 M5}
+set clock_estimate_layer M5
+set place_density 0.65
+set setup_margin 0.0
