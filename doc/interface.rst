@@ -154,7 +154,7 @@ as 0, ignores writes and is still acknowledged.
 =========  ===============  ======  ===========  ===========================================
 Address    Register         Access  Reset        Fields
 =========  ===============  ======  ===========  ===========================================
-``0x00``   ``ID``           RO      0xD5A1030C   31:16 0xD5A1, 15:8 engines per tile, 7:0 tiles
+``0x00``   ``ID``           RO      0xD5A1040C   31:16 0xD5A1, 15:8 engines per tile, 7:0 tiles
 ``0x04``   ``TILE_ENABLE``  RW      0x00000FFF   11:0 one bit a tile, 1 enabled
 ``0x08``   ``ISSUE_SHARE``  RW      0x00001111   4 bits a core, core 0 in 3:0 to core 3 in 15:12
 ``0x0C``   ``STATUS``       RO      see below    0 core domain running, 1 update pending

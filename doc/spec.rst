@@ -31,9 +31,10 @@ tile       ``dsu_tile``      pre-normalizer, operand file,     ``u_tile_0`` to `
 
 Tiles 0 to 5 form the north row and tiles 6 to 11 the south row, each numbered
 from west to east. Tiles 0, 1, 2, 6, 7 and 8 are the west half. The tile
-parameter ``ENGINES`` sets the number of engines (3 by default, 2 to 4 allowed)
-and is the one sizing parameter of the block. The top instantiates the tiles
-without overriding it.
+parameter ``ENGINES`` sets the number of engines (2 to 4 allowed) and is the one
+sizing parameter of the block. It is 4, the value that came nearest the planned
+tile size at the first synthesis (see Size below). The top instantiates the
+tiles without overriding it.
 
 Clocks and modes
 ----------------
@@ -165,14 +166,19 @@ need on a long wire (the issue and return buses cross up to three tiles).
 Throughput
 ~~~~~~~~~~
 
-Thirty-six engines give at most 36/29 = 1.241 binary64 results a cycle. The
-sustained workload must reach 1.2 (0.4 a cycle for each engine per tile), so
-every engine must be busy at least 96.7% of the time once the pipeline has
-filled, and an engine may not idle between elements. Eight entries a tile are
-enough for that: three computing, three waiting and two in rounding, return
-and credit return. Issue (two a cycle), return writes (one a cycle for each
-core) and drain (one a cycle for each core) all exceed the demand. A single
-core is limited by its own ports to one result a cycle.
+The sustained workload must reach 1.2 binary64 results a cycle, which is 0.4 a
+cycle for each engine per tile at the planned three engines. With three
+engines (36 in all, at most 36/29 = 1.241 a cycle) every engine would have to
+be busy 96.7% of the time once the pipeline has filled, so an engine may never
+idle between elements. With the four engines that the first synthesis chose,
+48 engines give at most 48/29 = 1.655 a cycle, and 1.2 needs them 72.5% busy.
+
+An element holds its entry for about 36 cycles (pre-normalizer 2, engine 29,
+rounder 2, return and credit 3), so eight entries let a tile start up to
+8/36 = 0.22 elements a cycle, against the 4/29 = 0.138 that its engines take.
+Issue (two a cycle), return writes (one a cycle for each core) and drain (one
+a cycle for each core) all exceed the demand. A single core is limited by its
+own ports to one result a cycle.
 
 Reorder buffers
 ~~~~~~~~~~~~~~~
@@ -356,8 +362,11 @@ timing exceptions on operand-file paths     none         own script
 Size
 ----
 
-The tile is estimated at 26,000 cells with three engines. Its cells are
-counted at the first synthesis, after which ``ENGINES`` is set within 2 to 4
-to come nearest that size. The top's own cells are estimated at about 24,000,
-because the reorder sideband alone (8,704 flops and the head read muxes) is
-about 13,000 cells. The counts of the first synthesis are in ``runs/``.
+The tile was estimated at 26,000 cells with three engines. The first synthesis
+counted 12,306 cells with two engines, 14,587 with three and 17,598 with four
+(each engine is about 2,000 cells), so ``ENGINES`` is 4, the value nearest the
+estimate within the allowed 2 to 4. The tile is then about two thirds of its
+planned size, and its outline is sized from the placed tile as described above.
+The top's own cells were estimated at about 24,000, because the reorder
+sideband alone (8,704 flops and the head read muxes) is about 13,000 cells.
+The first synthesis counted 29,789. The counts by unit are in ``runs/``.

@@ -8,6 +8,10 @@ package dsu_pkg;
   localparam int SLOT_BITS = 7;
   localparam int TILE_ENTRIES = 8;
 
+  // Engines per tile, chosen at the first synthesis to come nearest the
+  // planned tile size. It is the tile's parameter default and the ID value.
+  localparam int TILE_ENGINES = 4;
+
   // request word from a core
   localparam int REQ_BITS = 146;
   localparam int REQ_A_LSB = 0;

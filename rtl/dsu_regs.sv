@@ -1,9 +1,7 @@
 // Register port and register map, in the cfg_clk domain.
 module dsu_regs
   import dsu_pkg::*;
-#(
-  parameter int ENGINES = 3
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -61,7 +59,7 @@ module dsu_regs
 
   always_comb begin
     case (cfg_addr)
-      REG_ID:          read_word = {ID_CODE, 8'(ENGINES), 8'(TILES)};
+      REG_ID:          read_word = {ID_CODE, 8'(TILE_ENGINES), 8'(TILES)};
       REG_TILE_ENABLE: read_word = {{(32 - TILES){1'b0}}, tile_enable};
       REG_ISSUE_SHARE: read_word = {16'd0, issue_share};
       REG_STATUS:      read_word = {30'd0, update_pending, core_running};
