@@ -1,0 +1,86 @@
+{
+  "top": "dsu_tile",
+  "files": [
+    "rtl/dsu_pkg.sv",
+    "rtl/dsu_tile_pkg.sv",
+    "rtl/dsu_clock_gate.sv",
+    "rtl/dsu_digit_select.sv",
+    "rtl/dsu_engine.sv",
+    "rtl/dsu_opfile.sv",
+    "rtl/dsu_prenorm.sv",
+    "rtl/dsu_rounder.sv",
+    "rtl/dsu_tile.sv",
+    "rtl/dsu_tile_ctrl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dsu_tb",
+    "instance": "dut.u_tile_0",
+    "files": [
+      "rtl/dsu_credits.sv",
+      "rtl/dsu_regs.sv",
+      "rtl/dsu_reorder.sv",
+      "rtl/dsu_req_queue.sv",
+      "rtl/dsu_reset_sync.sv",
+      "rtl/dsu_return_arb.sv",
+      "rtl/dsu_scheduler.sv",
+      "rtl/dsu_settings_cdc.sv",
+      "rtl/dsu_sram_128x64.sv",
+      "rtl/dsu_sync.sv",
+      "rtl/dsu_tile_pick.sv",
+      "rtl/vaquita_dsu.sv",
+      "model/dsu_ref_pkg.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/dsu_tb_pkg.sv",
+      "tb/dsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed",
+      "+test=random",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=latency",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dsu_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "constraints/dsu_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_b64_results_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
