@@ -1,10 +1,9 @@
-// One radix-4 divide and square-root engine. It loads an element from its
-// operand-file entry and then runs one iteration a cycle: a digit in -2..2 is
-// selected from the carry-save residual, its multiple of the divisor (or of
-// the partial root, formed from Q and QM) is added in carry-save form, and the
-// digit is appended to Q and QM by on-the-fly conversion at fixed positions.
-// The last iteration writes the staging register directly, so the next
-// element can load in the following cycle.
+// One radix-4 divide and square-root engine. After a load cycle it runs one
+// iteration a cycle: a digit in -2..2 is selected from the carry-save
+// residual, the digit's multiple of the divisor (or of the partial root,
+// formed from Q and QM) is added, and the digit enters Q and QM by on-the-fly
+// conversion at fixed positions. The last iteration writes the staging
+// register directly, so the next element loads in the following cycle.
 module dsu_engine
   import dsu_pkg::*;
   import dsu_tile_pkg::*;
@@ -119,6 +118,8 @@ module dsu_engine
   // Residual w with its sign at bit 56 and weights 2^-1 .. 2^-56 below.
   // Q and QM hold the root or quotient with weights 2^-1 .. 2^-56.
   logic [RESIDUAL_BITS-1:0] residual_sum;
+  logic [RESIDUAL_BITS-1:3] carry_upper;
+  logic carry_lowest;
   logic [RESIDUAL_BITS-1:0] residual_carry;
   logic [ROOT_BITS-1:0] quotient;
   logic [ROOT_BITS-1:0] quotient_minus;
@@ -205,20 +206,23 @@ module dsu_engine
                 | ({RESIDUAL_BITS{minus_one}} & multiple_minus_one)
                 | ({RESIDUAL_BITS{minus_two}} & multiple_minus_two);
 
-  // carry-save add of 4w and the addend
+  // Carry-save add of 4w and the addend. The low two bits of 4w are zero,
+  // so bits 2 and 1 of the carry word are always zero and are not stored,
+  // and the +1 of a subtraction takes bit 0.
   logic [RESIDUAL_BITS-1:0] shifted_sum;
   logic [RESIDUAL_BITS-1:0] shifted_carry;
   logic [RESIDUAL_BITS-1:0] next_sum;
-  logic [RESIDUAL_BITS-2:0] majority;
-  logic [RESIDUAL_BITS-1:0] next_carry;
+  logic [RESIDUAL_BITS-1:3] next_carry_upper;
+  logic next_carry_lowest;
 
   assign shifted_sum = {residual_sum[54:0], 2'b00};
   assign shifted_carry = {residual_carry[54:0], 2'b00};
   assign next_sum = shifted_sum ^ shifted_carry ^ addend;
-  assign majority = (shifted_sum[55:0] & shifted_carry[55:0])
-                  | (shifted_sum[55:0] & addend[55:0])
-                  | (shifted_carry[55:0] & addend[55:0]);
-  assign next_carry = {majority, plus_two | plus_one};
+  assign next_carry_upper = (shifted_sum[55:2] & shifted_carry[55:2])
+                          | (shifted_sum[55:2] & addend[55:2])
+                          | (shifted_carry[55:2] & addend[55:2]);
+  assign next_carry_lowest = plus_two | plus_one;
+  assign residual_carry = {carry_upper, 2'b00, carry_lowest};
 
   // on-the-fly conversion
   logic quotient_high;
@@ -249,28 +253,50 @@ module dsu_engine
   always_ff @(posedge iteration_clk) begin
     if (load) begin
       residual_sum <= {3'b000, load_operands.residual};
-      residual_carry <= '0;
+      carry_upper <= '0;
+      carry_lowest <= 1'b0;
       quotient <= '0;
       quotient_minus <= '0;
     end else begin
       residual_sum <= next_sum;
-      residual_carry <= next_carry;
+      carry_upper <= next_carry_upper;
+      carry_lowest <= next_carry_lowest;
       quotient <= next_quotient;
       quotient_minus <= next_quotient_minus;
     end
   end
 
   // staging register
+  logic [1:0] staged_fmt;
+  logic [2:0] staged_rm;
+  logic staged_sign;
+  logic signed [EXP_BITS-1:0] staged_exponent;
+  logic [ROOT_BITS-1:0] staged_quotient;
+  logic [ROOT_BITS-1:0] staged_quotient_minus;
+  logic [RESIDUAL_BITS-1:0] staged_sum;
+  logic [RESIDUAL_BITS-1:3] staged_carry_upper;
+  logic staged_carry_lowest;
+
   always_ff @(posedge staging_clk) begin
-    result.fmt <= element_fmt;
-    result.rm <= element_rm;
-    result.sign <= element_sign;
-    result.exponent <= element_exponent;
-    result.quotient <= next_quotient;
-    result.quotient_minus <= next_quotient_minus;
-    result.residual_sum <= next_sum;
-    result.residual_carry <= next_carry;
+    staged_fmt <= element_fmt;
+    staged_rm <= element_rm;
+    staged_sign <= element_sign;
+    staged_exponent <= element_exponent;
+    staged_quotient <= next_quotient;
+    staged_quotient_minus <= next_quotient_minus;
+    staged_sum <= next_sum;
+    staged_carry_upper <= next_carry_upper;
+    staged_carry_lowest <= next_carry_lowest;
     result_entry <= element_entry;
   end
+
+  assign result.fmt = staged_fmt;
+  assign result.rm = staged_rm;
+  assign result.sign = staged_sign;
+  assign result.exponent = staged_exponent;
+  assign result.quotient = staged_quotient;
+  assign result.quotient_minus = staged_quotient_minus;
+  assign result.residual_sum = staged_sum;
+  assign result.residual_carry = {staged_carry_upper, 2'b00, staged_carry_lowest};
 
 endmodule

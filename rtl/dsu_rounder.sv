@@ -1,8 +1,8 @@
 // Rounder shared by the tile's engines. The first stage resolves the sign
 // and zero of the final carry-save residual and takes Q, or QM for a negative
-// residual, with its leading one at bit 54 and the exponent to match. The second stage shifts
-// a tiny result right to the subnormal position, rounds by rm, packs the
-// format and sets OF, UF and NX.
+// residual, with its leading one at bit 54. The second stage shifts a tiny
+// result to the subnormal position, rounds by rm, packs the format and sets
+// OF, UF and NX.
 module dsu_rounder
   import dsu_pkg::*;
   import dsu_tile_pkg::*;
@@ -20,7 +20,8 @@ module dsu_rounder
 );
 
   // Carry out of a 56-bit sum through a prefix tree. Only the sign of the
-  // residual is needed, and a full adder here built slowly.
+  // residual is needed, and a plain adder here was synthesized as a slow
+  // partly rippled chain.
   function automatic logic carry_out(input logic [55:0] a, input logic [55:0] b);
     logic [55:0] generate_bits;
     logic [55:0] propagate_bits;
@@ -103,11 +104,16 @@ module dsu_rounder
   // stage 2: exponent of the normalized value
   logic signed [EXP_BITS-1:0] normal_exponent;
   logic [5:0] shift;
-  logic tiny_before;
+  logic tiny;
 
   assign normal_exponent = stage_high ? stage_exponent : stage_exponent - 13'sd1;
   assign shift = stage_high ? stage_shift_high : stage_shift_low;
-  assign tiny_before = stage_high ? (stage_exponent < 13'sd1) : (stage_exponent < 13'sd2);
+
+  // Tininess after rounding needs no check of its own. A quotient of two
+  // significands of p bits never lies within 2^-p of a power of two without
+  // being equal to it, so a tiny quotient cannot round up to 2^emin at the
+  // normal precision, and a square root never underflows.
+  assign tiny = stage_high ? (stage_exponent < 13'sd1) : (stage_exponent < 13'sd2);
 
   // significand at the subnormal position if tiny, without the hidden bit,
   // which the exponent field stands for
@@ -115,7 +121,7 @@ module dsu_rounder
   logic [53:0] aligned;
   logic shifted_out;
 
-  assign shifted = {stage_significand, 64'd0} >> (tiny_before ? shift : 6'd0);
+  assign shifted = {stage_significand, 64'd0} >> (tiny ? shift : 6'd0);
   assign aligned = shifted[117:64];
   assign shifted_out = shifted[63:0] != '0;
 
@@ -132,85 +138,74 @@ module dsu_rounder
   endfunction
 
   // round at the format's precision
-  logic [51:0] fraction;
+  logic [10:0] exponent_field;
+  logic [10:0] exponent_top;
+  logic [62:0] packed_magnitude;
+  logic fraction_ones;
   logic lsb;
   logic round;
   logic sticky;
-  logic [10:0] exponent_field;
-  logic [10:0] exponent_top;
+  logic [62:0] infinity;
+  logic [62:0] largest;
 
   always_comb begin
+    // a tiny result has lost its hidden bit in the shift
+    exponent_field = shifted[118] ? normal_exponent[10:0] : 11'd0;
     case (stage_fmt)
       FMT_S: begin
-        fraction = {29'd0, aligned[53:31]};
+        exponent_top = 11'd255;
+        packed_magnitude = {32'd0, exponent_field[7:0], aligned[53:31]};
+        fraction_ones = &aligned[53:31];
         lsb = aligned[31];
         round = aligned[30];
         sticky = aligned[29:0] != '0;
-        exponent_top = 11'd255;
+        infinity = {32'd0, 31'h7F80_0000};
+        largest = {32'd0, 31'h7F7F_FFFF};
       end
       FMT_H: begin
-        fraction = {42'd0, aligned[53:44]};
+        exponent_top = 11'd31;
+        packed_magnitude = {48'd0, exponent_field[4:0], aligned[53:44]};
+        fraction_ones = &aligned[53:44];
         lsb = aligned[44];
         round = aligned[43];
         sticky = aligned[42:0] != '0;
-        exponent_top = 11'd31;
+        infinity = {48'd0, 15'h7C00};
+        largest = {48'd0, 15'h7BFF};
       end
       default: begin
-        fraction = aligned[53:2];
+        exponent_top = 11'd2047;
+        packed_magnitude = {exponent_field, aligned[53:2]};
+        fraction_ones = &aligned[53:2];
         lsb = aligned[2];
         round = aligned[1];
         sticky = aligned[0];
-        exponent_top = 11'd2047;
+        infinity = 63'h7FF0_0000_0000_0000;
+        largest = 63'h7FEF_FFFF_FFFF_FFFF;
       end
     endcase
-    // a tiny result has lost its hidden bit in the shift
-    exponent_field = shifted[118] ? normal_exponent[10:0] : 11'd0;
   end
 
   logic sticky_all;
   logic increment;
   logic inexact;
-  logic overflow_before;
-  logic [62:0] unrounded;
+  logic [62:0] incremented;
   logic [62:0] rounded;
-  logic [10:0] rounded_exponent;
   logic overflow;
-  logic tiny;
 
   assign sticky_all = sticky | shifted_out | stage_sticky;
   assign increment = round_up(stage_rm, stage_sign, lsb, round, sticky_all);
   assign inexact = round | sticky_all;
-  assign overflow_before = normal_exponent >= $signed({2'b00, exponent_top});
 
   // The increment carries from the fraction into the exponent field, which
   // also turns a subnormal that rounds up to 2^emin into the smallest normal.
-  always_comb begin
-    case (stage_fmt)
-      FMT_S: begin
-        unrounded = {32'd0, exponent_field[7:0], fraction[22:0]};
-        rounded = unrounded + 63'(increment);
-        rounded_exponent = {3'd0, rounded[30:23]};
-      end
-      FMT_H: begin
-        unrounded = {48'd0, exponent_field[4:0], fraction[9:0]};
-        rounded = unrounded + 63'(increment);
-        rounded_exponent = {6'd0, rounded[14:10]};
-      end
-      default: begin
-        unrounded = {exponent_field, fraction};
-        rounded = unrounded + 63'(increment);
-        rounded_exponent = rounded[62:52];
-      end
-    endcase
-  end
+  // It is added beside the rounding decision and chosen afterwards.
+  assign incremented = packed_magnitude + 63'd1;
+  assign rounded = increment ? incremented : packed_magnitude;
 
-  assign overflow = overflow_before | (rounded_exponent == exponent_top);
-
-  // Tininess after rounding needs no check of its own. A quotient of two
-  // significands of p bits never lies within 2^-p of a power of two without
-  // being equal to it, so a tiny quotient cannot round up to 2^emin at the
-  // normal precision, and a square root never underflows.
-  assign tiny = tiny_before;
+  // Rounding overflows only from the largest exponent with an all-ones
+  // fraction, so the flag does not wait for the sum.
+  assign overflow = (normal_exponent >= $signed({2'b00, exponent_top}))
+                  | ((normal_exponent == $signed({2'b00, exponent_top - 11'd1})) & fraction_ones & increment);
 
   // Overflow gives infinity or the largest finite number by rm and sign
   logic overflow_to_infinity;
@@ -224,40 +219,17 @@ module dsu_rounder
       RM_RUP: overflow_to_infinity = !stage_sign;
       default: overflow_to_infinity = 1'b1;
     endcase
-  end
-
-  always_comb begin
+    if (!overflow) begin
+      magnitude = rounded;
+    end else if (overflow_to_infinity) begin
+      magnitude = infinity;
+    end else begin
+      magnitude = largest;
+    end
     case (stage_fmt)
-      FMT_S: begin
-        if (!overflow) begin
-          magnitude = rounded;
-        end else if (overflow_to_infinity) begin
-          magnitude = {32'd0, 31'h7F80_0000};
-        end else begin
-          magnitude = {32'd0, 31'h7F7F_FFFF};
-        end
-        value = {32'hFFFF_FFFF, stage_sign, magnitude[30:0]};
-      end
-      FMT_H: begin
-        if (!overflow) begin
-          magnitude = rounded;
-        end else if (overflow_to_infinity) begin
-          magnitude = {48'd0, 15'h7C00};
-        end else begin
-          magnitude = {48'd0, 15'h7BFF};
-        end
-        value = {48'hFFFF_FFFF_FFFF, stage_sign, magnitude[14:0]};
-      end
-      default: begin
-        if (!overflow) begin
-          magnitude = rounded;
-        end else if (overflow_to_infinity) begin
-          magnitude = 63'h7FF0_0000_0000_0000;
-        end else begin
-          magnitude = 63'h7FEF_FFFF_FFFF_FFFF;
-        end
-        value = {stage_sign, magnitude};
-      end
+      FMT_S: value = {32'hFFFF_FFFF, stage_sign, magnitude[30:0]};
+      FMT_H: value = {48'hFFFF_FFFF_FFFF, stage_sign, magnitude[14:0]};
+      default: value = {stage_sign, magnitude};
     endcase
   end
 
