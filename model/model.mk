@@ -25,3 +25,8 @@ $(MODEL_CHECK): $(MODEL_SOURCES) model/check/dsu_ref_check.sv model/check/dsu_re
 model-check: $(MODEL_CHECK)
 	$(MODEL_CHECK) --vectors $(MODEL_VECTORS)
 	$(call MODEL_SIM_RUN,dsu_ref_vectors,$(MODEL_SOURCES) model/check/dsu_ref_vectors.sv,+vectors=$(MODEL_VECTORS),$(MODEL_BUILD)/vectors)
+
+# Proof that the engine's digit selection keeps the residual bounded
+.PHONY: selection-proof
+selection-proof:
+	python3 model/selection_proof.py
