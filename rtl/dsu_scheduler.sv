@@ -65,7 +65,9 @@ module dsu_scheduler
 
     assign ahead_candidates = candidates & ahead[c];
     assign first_pick[c] = candidates[c] & (ahead_candidates == '0);
-    assign second_pick[c] = candidates[c] & $onehot(ahead_candidates);
+    assign second_pick[c] = candidates[c]
+                          & (ahead_candidates != '0)
+                          & ((ahead_candidates & (ahead_candidates - 1'b1)) == '0);
   end
 
   logic first_found;
