@@ -16,7 +16,7 @@ OUT := $(ROOT)/$(BUILD)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-tile synth-top abstract-tile
+.PHONY: all FORCE synth-tile synth-top abstract-tile ci-flow
 all: place-top
 FORCE:
 
@@ -81,20 +81,33 @@ $(3)-$(2): $(OUT)/$(1)/$(3)/$(1).odb
 .PHONY: $(3)-$(2)
 endef
 
-# layout picture, drawn from the stage's DEF by OpenROAD's own viewer
-# picture_rules LEVEL,STAGE,EXTRA_LEFS
+# Layout picture, drawn from the stage's DEF by OpenROAD and stored with a
+# palette by KLayout, so that it stays small
+# picture_rules LEVEL,STAGE,EXTRA_LEFS,PIXELS
 define picture_rules
-$(OUT)/$(1)/$(2)/$(1).png: $(OUT)/$(1)/$(2)/$(1).odb
-	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/$(1)/$(2)/$(1).def IMAGE=$$@ \
-	  LEF_FILES="$(CELL_LEFS) $(3)" openroad -no_init -no_splash -exit flow/common/picture.tcl \
+$(OUT)/$(1)/$(2)/$(1).png: $(OUT)/$(1)/$(2)/$(1).odb flow/common/picture.tcl flow/common/palette.py
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(OUT)/$(1)/$(2)/$(1).def IMAGE=$(OUT)/$(1)/$(2)/$(1)_rgb.png \
+	  PIXELS=$(4) LEF_FILES="$(CELL_LEFS) $(3)" openroad -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(OUT)/$(1)/$(2)/picture.log 2>&1
+	@klayout -zz -rd source=$(OUT)/$(1)/$(2)/$(1)_rgb.png -rd target=$$@ -r flow/common/palette.py \
+	  >> $(OUT)/$(1)/$(2)/picture.log 2>&1
 endef
 
 $(eval $(call stage_rules,$(TILE),tile,floorplan,synth,$(OUT)/$(TILE)/synth/$(TILE).v,,))
 $(eval $(call stage_rules,$(TILE),tile,pdn,floorplan,$(OUT)/$(TILE)/floorplan/$(TILE).odb,,))
-$(eval $(call stage_rules,$(TILE),tile,place,pdn,$(OUT)/$(TILE)/pdn/$(TILE).odb,,))
-$(eval $(call picture_rules,$(TILE),place,))
+$(eval $(call stage_rules,$(TILE),tile,gpl,pdn,$(OUT)/$(TILE)/pdn/$(TILE).odb,,))
+$(eval $(call stage_rules,$(TILE),tile,place,gpl,$(OUT)/$(TILE)/gpl/$(TILE).odb,,))
+$(eval $(call picture_rules,$(TILE),place,,760))
 place-tile: $(OUT)/$(TILE)/place/$(TILE).png
+
+# CI: the tile from synthesis through global placement. The stage stops on
+# an endpoint without a timing check, a constraint that matches nothing, an
+# illegal macro or an unconnected supply pin.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(OUT)/$(TILE)/gpl/$(TILE).odb \
+	  || { echo "ci-flow: FAILED (the stage's log is named above)"; exit 1; }; \
+	echo "ci-flow: passed in $$(($$(date +%s) - start)) s"
 
 # Tile abstract for the top: LEF, and Liberty at each corner in a session of its own
 TILE_VIEWS := $(addprefix $(OUT)/$(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib)
@@ -128,7 +141,8 @@ TOP_FLOORPLAN_INPUTS += $(OUT)/$(TILE)/abstract/inputs.sha
 $(eval $(call stage_rules,$(TOP),top,floorplan,synth,$(OUT)/$(TOP)/synth/$(TOP).v $(TILE_VIEWS),$(TOP_FLOORPLAN_INPUTS),$(TOP_STAGE_ENV)))
 $(eval $(call stage_rules,$(TOP),top,pdn,floorplan,$(OUT)/$(TOP)/floorplan/$(TOP).odb,$(TOP_PDN_INPUTS),$(TOP_STAGE_ENV)))
 $(eval $(call stage_rules,$(TOP),top,place,pdn,$(OUT)/$(TOP)/pdn/$(TOP).odb,$(TOP_PLACE_INPUTS),$(TOP_STAGE_ENV)))
-$(eval $(call picture_rules,$(TOP),place,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef))
+$(eval $(call picture_rules,$(TOP),place,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef,2400))
 place-top: $(OUT)/$(TOP)/place/$(TOP).png
 
 -include model/model.mk tb/tb.mk
+-include tools/equiv.mk scripts/checks.mk

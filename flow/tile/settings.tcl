@@ -3,8 +3,8 @@
 # floorplan
 # Width is a multiple of 0.432 um and height of 2.16 um, so that copies
 # mirrored about either axis stay on the site and track grid.
-set tile_width 78.624
-set tile_height 69.12
+set tile_width 83.376
+set tile_height 75.6
 set core_margin_x 0.54
 set core_margin_y 1.08
 set bus_pins {issue_* ret_*}
@@ -32,3 +32,6 @@ set strap_offset 0.3
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.62
+# scan_en arrival for the setup repair (ps): the SDC's 444 plus about 340
+# that the top takes to reach the tiles at the far end of the die
+set scan_enable_arrival 780

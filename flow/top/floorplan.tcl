@@ -147,6 +147,7 @@ foreach inst [concat $tiles $srams] {
 if {$off_track > 0} {
   error "$off_track macro pins are off the routing tracks"
 }
+check_macros
 
 # Taps
 # Endcaps are taps as well, so every row piece in a channel gets one at each end.
