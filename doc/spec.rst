@@ -166,12 +166,11 @@ need on a long wire (the issue and return buses cross up to three tiles).
 Throughput
 ~~~~~~~~~~
 
-The sustained workload must reach 1.2 binary64 results a cycle, which is 0.4 a
-cycle for each engine per tile at the planned three engines. With three
-engines (36 in all, at most 36/29 = 1.241 a cycle) every engine would have to
-be busy 96.7% of the time once the pipeline has filled, so an engine may never
-idle between elements. With the four engines that the first synthesis chose,
-48 engines give at most 48/29 = 1.655 a cycle, and 1.2 needs them 72.5% busy.
+The sustained workload must reach 0.4 binary64 results a cycle for each engine
+per tile, which is 1.2 at the planned three engines and 1.6 at the four engines
+that the first synthesis chose. The 48 engines give at most 48/29 = 1.655 a
+cycle, so every engine must be busy at least 96.7% of the time once the
+pipeline has filled, and an engine may never idle between elements.
 
 An element holds its entry for about 36 cycles (pre-normalizer 2, engine 29,
 rounder 2, return and credit 3), so eight entries let a tile start up to
@@ -247,42 +246,55 @@ are stitched by location after placement.
 Floorplan
 ---------
 
-The outline is 4:1, with its height set by the gap between the two core pairs.
+The outline is 4:1, with its height set by the gap between the two core pairs,
+which the cluster floorplan takes from the block's size.
 Tiles sit in two rows of six. The top's control column, which also holds the
 four SRAMs, runs at full height between the third and fourth tiles of each row.
 
 Tile size
 ~~~~~~~~~
 
-The tile's outline is sized from the cell area of the first placed tile with
-scan flops, after placement repair, plus about 10% for the clock tree and hold
-buffers, at 54% utilization. Before that run we estimate it as follows. A tile
-of 26,000 cells is about 3,500 um2 of cells after synthesis. Scan adds 11 to
-13%, and placement, the tree and repair 8 to 24% more, so about 4,400 um2 is
-placed. At 54% the tile is about 8,100 um2. Its width must be a multiple of
-0.432 um and its height a multiple of 2.16 um, so that mirrored copies stay on
-the routing tracks, which gives 98.928 x 82.08 um (229 x 0.432 and 38 x 2.16).
+The tile's outline is sized from the cell area of a placed tile with scan
+flops, after placement repair, plus about 10% for the clock tree and hold
+buffers, at 54% utilization. The plan estimated a tile of 26,000 cells at
+about 3,500 um2 after synthesis, growing by 11 to 13% for scan and 8 to 24%
+for placement, tree and repair to about 4,400 um2 placed, or 98.9 x 82.1 um at
+54%. The tile came out smaller (see Size below). Placed with four engines it
+has 2,942 um2 of cells and 28 um2 of taps, so its core needs
+
+  (2,942 x 1.10 + 28) / 0.54 = 6,044 um2.
+
+The width must be a multiple of 0.432 um and the height of 2.16 um, so that
+mirrored copies stay on the routing tracks. The tile is 83.376 x 75.6 um
+(193 x 0.432 by 35 x 2.16), with a core of 82.296 x 73.44 um inset by 0.54 um
+at the sides and 1.08 um at the top and bottom. Its height was chosen with the
+column width, as below.
 
 Die size
 ~~~~~~~~
 
-=======================================  =========================
-Item                                     Size
-=======================================  =========================
-three tiles and two 5 um channels        3 x 98.93 + 2 x 5 = 306.8 um
-both sides                               613.6 um
-two 5 um channels beside the column      10 um
-control column                           65 um
-die width                                about 689 um
-two tile rows and an 8 um row channel    2 x 82.08 + 8 = 172.2 um
-=======================================  =========================
+With a tile of Wt x Ht, 5.184 um channels between tiles and beside the
+column, and an 8.64 um row channel, the 4:1 die is H = 2 Ht + 8.64 high and
+W = 4 H wide. The column takes what the tiles and channels leave:
 
-The die is about 689 x 172 um, which is the 4:1 outline. Every channel is at
-most 10 um wide and holds only top-level repeaters, tap cells and port buffers.
+  C = 4 (2 Ht + 8.64) - 6 Wt - 6 x 5.184 = 8 Ht - 6 Wt + 3.456 um.
 
-The column is 65 x 172 um (11,180 um2). The four SRAMs take 1,124 um2 of it,
-and the top's own cells (about 24,000, or about 5,000 um2) fill about half of
-the rest.
+Each 2.16 um of tile height gives the column 17.3 um, so the tile's aspect
+sets the column. The column holds the four SRAMs (1,124 um2) and the top's own
+cells (about 7,900 um2 placed, with taps).
+
+=========  =========  =========  ===================
+Tile Ht    Tile Wt    Column     Column utilization
+=========  =========  =========  ===================
+73.44      85.536     77.76      71.6%
+75.60      83.376     108.00     48.7%
+77.76      81.216     138.24     36.4%
+=========  =========  =========  ===================
+
+We use 75.6 um, which leaves the column about half full for the clock tree and
+hold buffers without taking a fifth of the die. The die is then
+639.36 x 159.84 um, exactly 4:1. Every channel is at most 10 um wide and holds
+only top-level repeaters, tap cells and port buffers.
 
 Placement of the tiles and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +320,7 @@ Core ports reach the column over the tiles on M6 and M7, with a port buffer in
 the nearest channel and the first register in the column. Tile buses cross
 the tiles on M6 and drop into the channel at the tile's pin edge. At the
 column's west boundary about 1,300 wires cross (issue 288, return 474, core
-ports 458 and control) a height where M6 has about 2,690 tracks, so the top's
+ports 458 and control) a height of 160 um where M6 has about 2,500 tracks, so the top's
 M6 power straps are kept sparse there. Inside the tile, the pre-normalizer
 and rounder sit at the pin edge, the operand file in the middle of the height
 and the engines beyond it, so each read port runs a short way to its engine.
@@ -350,7 +362,8 @@ Target                                      Limit        Measured by
 ==========================================  ===========  ==========================
 clock, ``clk``                              1.111 ns     sign-off, every corner
 binary64 latency without contention         44 cycles    testbench latency run
-sustained binary64 results a cycle          1.2          testbench workload run
+sustained binary64 results a cycle          0.4 x        testbench workload run
+                                            ``ENGINES``
 tile utilization                            54%          own script
 channels between partitions                 10 um        own script
 SLVT share of cells, each level             32%          own script

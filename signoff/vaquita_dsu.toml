@@ -61,12 +61,12 @@ reason = "settings word, held still while the request is up; the core copy loads
 # VDD array in both directions, landing on the M9 straps.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0], ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0], ["M9", 675.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0], ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0], ["M9", 675.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0], ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0], ["M9", 675.0, 125.0],
+  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0], ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0],
+  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0], ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0],
+  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0], ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 400.0, 50.0], ["M9", 450.0, 50.0], ["M9", 500.0, 50.0], ["M9", 550.0, 50.0], ["M9", 600.0, 50.0], ["M9", 650.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0], ["M9", 450.0, 100.0], ["M9", 500.0, 100.0], ["M9", 550.0, 100.0], ["M9", 600.0, 100.0], ["M9", 650.0, 100.0],
-  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0], ["M9", 450.0, 150.0], ["M9", 500.0, 150.0], ["M9", 550.0, 150.0], ["M9", 600.0, 150.0], ["M9", 650.0, 150.0],
+  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 400.0, 50.0], ["M9", 450.0, 50.0], ["M9", 500.0, 50.0], ["M9", 550.0, 50.0], ["M9", 600.0, 50.0],
+  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0], ["M9", 450.0, 100.0], ["M9", 500.0, 100.0], ["M9", 550.0, 100.0], ["M9", 600.0, 100.0],
+  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0], ["M9", 450.0, 150.0], ["M9", 500.0, 150.0], ["M9", 550.0, 150.0], ["M9", 600.0, 150.0],
 ]
