@@ -53,13 +53,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=random",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=latency",
-      "+test=workload"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=registers +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=cfg_reset +seed=6",
+      "+test=latency +seed=7",
+      "+test=workload +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
