@@ -204,9 +204,19 @@ module dsu_reorder
   end
 
 `ifndef SYNTHESIS
-  head_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid == slot_valid[head]);
-  write_to_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> !slot_valid[write_slot]);
-  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_pending |-> !(&word_valid && !pop));
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states in which no invariant holds yet.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  head_lookup: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) head_valid == slot_valid[head]);
+  write_to_free_slot: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) write_valid |-> !slot_valid[write_slot]);
+  queue_bounded: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) read_pending |-> !(&word_valid && !pop));
 `endif
 
 endmodule

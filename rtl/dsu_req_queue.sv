@@ -161,9 +161,19 @@ module dsu_req_queue
   end
 
 `ifndef SYNTHESIS
-  entries_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !(&entry_valid));
-  slots_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_flight <= (SLOT_BITS + 1)'(SLOTS));
-  pop_needs_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states in which no invariant holds yet.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  entries_bounded: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) accept |-> !(&entry_valid));
+  slots_bounded: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) in_flight <= (SLOT_BITS + 1)'(SLOTS));
+  pop_needs_head: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) head_pop |-> head_valid);
 `endif
 
 endmodule

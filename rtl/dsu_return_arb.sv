@@ -144,9 +144,19 @@ module dsu_return_arb
   end
 
 `ifndef SYNTHESIS
-  one_owner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states in which no invariant holds yet.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_owner: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (grant[0] & grant[1]) == '0 && (grant[2] & grant[3]) == '0 && ((grant[0] | grant[1]) & (grant[2] | grant[3])) == '0);
-  take_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (taken & held & ~granted) == '0);
+  take_when_free: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (taken & held & ~granted) == '0);
 `endif
 
 endmodule

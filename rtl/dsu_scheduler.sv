@@ -204,11 +204,21 @@ module dsu_scheduler
   end
 
 `ifndef SYNTHESIS
-  issue_needs_settings: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|credit_take) |-> settings_valid);
-  issue_to_enabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (credit_take & ~tile_enable) == '0);
-  one_tile_a_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states in which no invariant holds yet.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  issue_needs_settings: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (|credit_take) |-> settings_valid);
+  issue_to_enabled: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (credit_take & ~tile_enable) == '0);
+  one_tile_a_half: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $onehot0(credit_take & WEST_TILES) && $onehot0(credit_take & EAST_TILES));
-  distinct_cores: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  distinct_cores: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (west_issue && east_issue) |-> (west_pick & east_pick) == '0);
 `endif
 

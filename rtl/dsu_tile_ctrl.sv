@@ -209,9 +209,18 @@ module dsu_tile_ctrl #(
   end
 
 `ifndef SYNTHESIS
-  // Checks
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states in which no invariant holds yet.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert ((allocate & ~free) == '0) else $error("issue into an entry that is not free");
       for (int i = 0; i < ENTRIES; i++) begin
         if (waiting[i]) begin
