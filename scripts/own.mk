@@ -1,0 +1,150 @@
+# Own checks of the targets that sign-off does not measure, included by the Makefile
+
+-include tools/own.mk
+
+OWN_DIR := $(OUT)/own_checks
+TILE_CHECK_STAGE ?= place
+TOP_CHECK_STAGE ?= place
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
+STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
+
+# The scripts print one line an item, with PASS or FAIL and its figure; only
+# those lines and the scripts' own complaints are shown.
+OWN_SHOW = grep -E ' (PASS|FAIL) |^[a-z_]+:|^  |^Error'
+
+.PHONY: own-checks check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions \
+  check-scan-tile check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing
+
+# SLVT share of each level
+# own_slvt_rules LEVEL,TARGET,STAGE,MACRO_LEFS
+define own_slvt_rules
+$(2):
+	@mkdir -p $(OWN_DIR)/$(1)
+	@LEVEL=$(1) DEF_FILE=$(OUT)/$(1)/$(3)/$(1).def LEF_FILES="$(CELL_LEFS) $(4)" \
+	  $(OPENROAD_RUN) scripts/check_slvt.tcl > $(OWN_DIR)/$(1)/slvt.log 2>&1; \
+	  status=$$$$?; $(OWN_SHOW) $(OWN_DIR)/$(1)/slvt.log; exit $$$$status
+endef
+
+$(eval $(call own_slvt_rules,$(TILE),check-slvt-tile,$(TILE_CHECK_STAGE),))
+$(eval $(call own_slvt_rules,$(TOP),check-slvt-top,$(TOP_CHECK_STAGE),$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef))
+
+# operand file: share of the tile's cell area, and no timing exception on its paths
+OPFILE_NETLIST ?= $(OUT)/$(TILE)/synth/$(TILE).v
+OPFILE_SDC := $(addprefix constraints/$(TILE),.sdc .func.sdc .shift.sdc .views.sdc)
+
+check-opfile-area:
+	@mkdir -p $(OWN_DIR)/$(TILE)
+	@DEF_FILE=$(OUT)/$(TILE)/$(TILE_CHECK_STAGE)/$(TILE).def LEF_FILES="$(CELL_LEFS)" \
+	  $(OPENROAD_RUN) scripts/check_opfile_area.tcl > $(OWN_DIR)/$(TILE)/opfile_area.log 2>&1; \
+	  status=$$?; $(OWN_SHOW) $(OWN_DIR)/$(TILE)/opfile_area.log; exit $$status
+
+check-opfile-exceptions:
+	@mkdir -p $(OWN_DIR)/$(TILE)
+	@PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(OPFILE_NETLIST) SDC_FILES="$(OPFILE_SDC)" \
+	  $(STA_RUN) scripts/check_opfile_exceptions.tcl > $(OWN_DIR)/$(TILE)/opfile_exceptions.log 2>&1; \
+	  status=$$?; $(OWN_SHOW) $(OWN_DIR)/$(TILE)/opfile_exceptions.log; exit $$status
+
+# Netlist simulation: the kit's cell models in all three flavours, and a
+# netlist written from each checked stage's DEF
+CELL_MODELS := $(OWN_DIR)/models/asap7_cells.v
+NETLIST_MODELS := $(CELL_MODELS) tb/models/fakeregfile_128x64.sv
+
+$(CELL_MODELS): scripts/kit_models.sh
+	@scripts/kit_models.sh $(PLATFORM_DIR) $@
+
+TILE_STAGE_NETLIST := $(OWN_DIR)/$(TILE)/$(TILE_CHECK_STAGE).v
+TOP_STAGE_NETLIST := $(OWN_DIR)/$(TOP)/$(TOP_CHECK_STAGE).v
+
+$(TILE_STAGE_NETLIST): $(OUT)/$(TILE)/$(TILE_CHECK_STAGE)/$(TILE).def scripts/def_netlist.tcl
+	@mkdir -p $(@D)
+	@LEF_FILES="$(CELL_LEFS)" DEF_FILE=$< NETLIST=$@ $(OPENROAD_RUN) scripts/def_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(TOP_STAGE_NETLIST): $(OUT)/$(TOP)/$(TOP_CHECK_STAGE)/$(TOP).def scripts/def_netlist.tcl
+	@mkdir -p $(@D)
+	@LEF_FILES="$(CELL_LEFS) $(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" DEF_FILE=$< NETLIST=$@ \
+	  $(OPENROAD_RUN) scripts/def_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+# Scan shift through every chain, with the chain files that stitching writes
+SCAN_TILE_NETLIST ?= $(TILE_STAGE_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_STAGE_NETLIST)
+SCAN_TILE_CHAINS ?= $(OUT)/$(TILE)/$(TILE_CHECK_STAGE)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(OUT)/$(TOP)/$(TOP_CHECK_STAGE)/scan_chains.txt
+
+check-scan-tile: $(CELL_MODELS) $(SCAN_TILE_NETLIST)
+	@test -n "$(SCAN_SIM)" || { echo "check-scan-tile: no simulator command (tools/own.mk)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/$(TILE)
+	@tclsh scripts/scan_shift_args.tcl $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TILE)/scan_args.txt
+	@$(SCAN_SIM) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) tests/scan_shift_tb.sv $$(cat $(OWN_DIR)/$(TILE)/scan_args.txt) \
+	  > $(OWN_DIR)/$(TILE)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^scan chain|SCAN' $(OWN_DIR)/$(TILE)/scan_shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(OWN_DIR)/$(TILE)/scan_shift.log
+
+check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
+	@test -n "$(SCAN_SIM_TOP)" || { echo "check-scan-top: no simulator command (tools/own.mk)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/$(TOP)
+	@tclsh scripts/scan_shift_args.tcl $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TOP)/scan_args.txt
+	@$(SCAN_SIM_TOP) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
+	  $$(cat $(OWN_DIR)/$(TOP)/scan_args.txt) > $(OWN_DIR)/$(TOP)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^scan chain|SCAN' $(OWN_DIR)/$(TOP)/scan_shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(OWN_DIR)/$(TOP)/scan_shift.log
+
+# Reset from an all-unknown start, on the RTL and on the netlists
+RESET_X_RTL = rtl/dsu_pkg.sv $(filter-out rtl/dsu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv))
+RESET_X_TILE_NETLIST ?= $(TILE_STAGE_NETLIST)
+RESET_X_TOP_NETLIST ?= $(TOP_STAGE_NETLIST)
+
+check-reset-x:
+	@test -n "$(RESET_X_SIM)" || { echo "check-reset-x: no simulator command (tools/own.mk)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/$(TOP)
+	@$(RESET_X_SIM) $(RESET_X_RTL) tests/reset_x_tb.sv > $(OWN_DIR)/$(TOP)/reset_x_rtl.log 2>&1; \
+	  status=$$?; grep -E '^reset_x|^first unknown|RESET X' $(OWN_DIR)/$(TOP)/reset_x_rtl.log; \
+	  [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(OWN_DIR)/$(TOP)/reset_x_rtl.log
+
+check-reset-x-netlist: $(CELL_MODELS) $(RESET_X_TILE_NETLIST) $(RESET_X_TOP_NETLIST)
+	@test -n "$(RESET_X_SIM_NETLIST)" || { echo "check-reset-x-netlist: no simulator command (tools/own.mk)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/$(TOP)
+	@$(RESET_X_SIM_NETLIST) $(NETLIST_MODELS) $(RESET_X_TILE_NETLIST) $(RESET_X_TOP_NETLIST) tests/reset_x_tb.sv \
+	  > $(OWN_DIR)/$(TOP)/reset_x_netlist.log 2>&1; \
+	  status=$$?; grep -E '^reset_x|^first unknown|RESET X' $(OWN_DIR)/$(TOP)/reset_x_netlist.log; \
+	  [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(OWN_DIR)/$(TOP)/reset_x_netlist.log
+
+# Total static IR drop, from both levels' sign-off reports
+TILE_SIGNOFF ?= $(OUT)/signoff/$(TILE)
+TOP_SIGNOFF ?= $(OUT)/signoff/$(TOP)
+
+check-ir-total:
+	@tclsh scripts/check_ir_total.tcl $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Flat timing across the hierarchy, from both levels' final netlists and
+# parasitics, one session a mode and corner
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+
+check-flat-timing:
+	@mkdir -p $(OWN_DIR)/flat_timing
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(OWN_DIR)/flat_timing/$${mode}_$$corner.log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP).$$mode.sdc \
+	      TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	      TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
+	      SRAM_LIB=$(SRAM_LIB) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    $(OWN_SHOW) $$log; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Every own check; each runs even when an earlier one fails
+OWN_CHECKS ?= check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions check-scan-tile \
+  check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
