@@ -84,6 +84,22 @@ once its 128 reorder slots are taken.
 A core is not accepted into the block while it has 128 elements in flight,
 counting those whose results wait in its output queue.
 
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Several requests can meet on one resource inside the block. None of them is
+visible at the ports except as latency.
+
+- Requests from different cores in one cycle are all taken, each into its own
+  core's queue. Up to two elements a cycle are issued to the tiles, and the
+  weighted round robin decides which cores go first (see ``ISSUE_SHARE``).
+- Two tiles can finish elements of one core in the same cycle. One is written
+  into the core's reorder buffer in that cycle and the other waits a cycle in
+  its return register. Results still leave the block in request order.
+- A core's results wait in its reorder buffer behind any earlier element that
+  is still being computed, so a short element (binary16, or a special operand)
+  never overtakes a long one at the port.
+
 Latency
 ~~~~~~~
 
