@@ -105,7 +105,9 @@ Latency
 
 With no other traffic, a binary64 element takes at most 44 cycles from the edge
 at which its request is taken to the first edge at which its result is offered
-on ``res<n>_valid`` (planned: 41). Binary32 and binary16 elements take 14 and 21
+on ``res<n>_valid`` (planned: 41). The bound also holds for every element of
+one core that sends binary64 requests back to back while the other cores are
+idle. Binary32 and binary16 elements take 14 and 21
 cycles fewer. Special operands (see below) take about 30 cycles fewer than a
 computed binary64 result. A special operand can therefore finish before an
 earlier computed element, and then waits in the reorder buffer.
@@ -188,7 +190,8 @@ Bits that the table does not name read as 0 and ignore writes.
   Each core's weight in the issue scheduler, 1 to 15. In each round a core with
   waiting elements is given up to its weight in issue turns before the round
   starts again. A written 0 is stored and read back as 1. With equal shares and
-  every core waiting, two elements are issued a cycle. Near the end of a round
+  every core waiting, two elements are issued a cycle and the cores are issued
+  in turn, so each core is issued exactly once in every two cycles. Near the end of a round
   with unequal shares only one core may be left with turns, and it issues one
   element a cycle.
 

@@ -214,7 +214,13 @@ module dsu_tb;
   bit stalled [CORES];
   bit head_offered [CORES];
 
+  localparam int ACCEPT_LOG_CYCLES = 256;
+  logic [CORES-1:0] accept_log [ACCEPT_LOG_CYCLES];
+  longint accept_log_start = -1000;
+
   bit measure_latency = 1'b0;
+  bit measure_stream = 1'b0;
+  int stream_latency_max = 0;
   int latency_max [4];
   int latency_count [4];
 
@@ -308,6 +314,8 @@ module dsu_tb;
     if (inflight[n] > max_inflight[n])
       max_inflight[n] = inflight[n];
     accepted[n]++;
+    if (transfer_edge >= accept_log_start && transfer_edge < accept_log_start + ACCEPT_LOG_CYCLES)
+      accept_log[transfer_edge - accept_log_start][n] = 1'b1;
     if (accepted[n] == burst_mark[n])
       burst_start_edge[n] = transfer_edge;
   endfunction
@@ -337,6 +345,8 @@ module dsu_tb;
           latency_max[slot] = latency;
         latency_count[slot]++;
       end
+      if (measure_stream && latency > stream_latency_max)
+        stream_latency_max = latency;
     end
 
     if (res_ready[n]) begin
@@ -377,7 +387,11 @@ module dsu_tb;
   function automatic void drive_core_ports();
     for (int n = 0; n < CORES; n++) begin
       while (traffic_profile[n] != PROFILE_NONE && traffic_left[n] > 0 && send_q[n].size() < 4) begin
-        send(n, traffic_profile[n] == PROFILE_B64 ? random_b64_request() : random_request());
+        case (traffic_profile[n])
+          PROFILE_B64: send(n, random_b64_request());
+          PROFILE_SPECIAL: send(n, special_request());
+          default: send(n, random_request());
+        endcase
         traffic_left[n]--;
       end
       if (!offering[n] && send_q[n].size() > 0 && !chance(gap_percent[n])) begin
@@ -1131,6 +1145,38 @@ module dsu_tb;
     stop_traffic();
   endtask
 
+  // With equal shares and every core waiting, the round robin takes the cores
+  // in turn, two a cycle, so each core is issued exactly once in every two
+  // cycles. Elements with special operands keep every tile free, and the
+  // skid buffers refill in the cycle after each issue, so the issue order
+  // shows one cycle later as the order of acceptance at the request ports.
+  task automatic equal_share_order(logic [31:0] shares);
+    int faults;
+
+    wait_idle();
+    write_setting(ADDR_ISSUE_SHARE, shares);
+    set_ports(0, 100);
+    start_traffic(PROFILE_SPECIAL, 100000);
+    wait_clk(60);
+    foreach (accept_log[i])
+      accept_log[i] = '0;
+    accept_log_start = core_edge + 2;
+    wait_clk(ACCEPT_LOG_CYCLES + 4);
+    stop_traffic();
+
+    faults = 0;
+    for (int i = 0; i + 1 < ACCEPT_LOG_CYCLES; i++) begin
+      if ((accept_log[i] | accept_log[i + 1]) != '1 || (accept_log[i] & accept_log[i + 1]) != '0) begin
+        if (faults == 0)
+          fail($sformatf("issue shares %h: cores %b then %b taken at edges %0d and %0d", shadow_issue_share, accept_log[i], accept_log[i + 1], accept_log_start + i, accept_log_start + i + 1));
+        faults++;
+      end
+    end
+    $display("issue shares %h: %0d of %0d cycle pairs out of turn", shadow_issue_share, faults, ACCEPT_LOG_CYCLES - 1);
+    accept_log_start = -1000;
+    wait_idle();
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [7:0] unmapped [12] = '{8'h01, 8'h02, 8'h03, 8'h05, 8'h07, 8'h09, 8'h0D, 8'h10, 8'h14, 8'h44, 8'h84, 8'hFC};
@@ -1204,6 +1250,9 @@ module dsu_tb;
     share_window(32'h1C11);
     share_window(32'h0000_9111);
     share_window(32'hFFFF_2031);
+    equal_share_order(32'h0000_1111);
+    equal_share_order(32'h0000_7777);
+    equal_share_order(32'h0000_FFFF);
     check_register(ADDR_ISSUE_SHARE);
     wait_idle();
 
@@ -1451,6 +1500,24 @@ module dsu_tb;
       fail($sformatf("binary64 latency %0d cycles, limit %0d", latency_max[FMT_D], LATENCY_LIMIT_B64));
     if (latency_max[FMT_S] > LATENCY_LIMIT_B64 - 14 || latency_max[FMT_H] > LATENCY_LIMIT_B64 - 21)
       fail("binary32 or binary16 latency over its limit");
+
+    // One core alone sends binary64 elements back to back. Its stream needs
+    // about 29 engines, more than one half has, so every element can only
+    // keep the uncontended latency if lone elements spread over both halves.
+    measure_stream = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      int core;
+
+      core = (int'(seed) + 2 * round) % CORES;
+      traffic_profile[core] = PROFILE_B64;
+      traffic_left[core] = 160;
+      wait_idle();
+      stop_traffic();
+    end
+    measure_stream = 1'b0;
+    $display("binary64 latency of one core at full rate: %0d cycles", stream_latency_max);
+    if (stream_latency_max > LATENCY_LIMIT_B64)
+      fail($sformatf("binary64 latency %0d cycles with one core at full rate, limit %0d", stream_latency_max, LATENCY_LIMIT_B64));
   endtask
 
   // sustained binary64 workload

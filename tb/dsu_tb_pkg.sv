@@ -25,6 +25,7 @@ package dsu_tb_pkg;
   localparam int PROFILE_NONE = 0;
   localparam int PROFILE_MIXED = 1;
   localparam int PROFILE_B64 = 2;
+  localparam int PROFILE_SPECIAL = 3;
 
   typedef struct packed {
     logic [10:0] tag;
@@ -466,6 +467,20 @@ package dsu_tb_pkg;
     request.rm = 3'(random_below(5));
     request.a = encode(FMT_D, request.op == OP_DIV && chance(50), bias(FMT_D) + random_range(-60, 60), random_mantissa(FMT_D));
     request.b = encode(FMT_D, chance(50), bias(FMT_D) + random_range(-60, 60), random_mantissa(FMT_D));
+    return request;
+  endfunction
+
+  // An element with a zero, infinite or NaN operand, which skips the engines
+  // and holds its tile entry only briefly.
+  function automatic request_t special_request();
+    request_t request;
+
+    request.tag = 11'(random64());
+    request.fmt = 2'(random_below(3));
+    request.op = 2'(random_below(2));
+    request.rm = 3'(random_below(5));
+    request.a = named_value(request.fmt, random_below(7));
+    request.b = named_value(request.fmt, random_below(VALUE_KINDS));
     return request;
   endfunction
 
