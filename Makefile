@@ -16,7 +16,7 @@ OUT := $(ROOT)/$(BUILD)
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth-tile synth-top abstract-tile ci-flow
+.PHONY: all FORCE synth-tile synth-top abstract-tile ci-flow finish-tile
 all: place-top
 FORCE:
 
@@ -98,7 +98,32 @@ $(eval $(call stage_rules,$(TILE),tile,pdn,floorplan,$(OUT)/$(TILE)/floorplan/$(
 $(eval $(call stage_rules,$(TILE),tile,gpl,pdn,$(OUT)/$(TILE)/pdn/$(TILE).odb,,))
 $(eval $(call stage_rules,$(TILE),tile,place,gpl,$(OUT)/$(TILE)/gpl/$(TILE).odb,,))
 $(eval $(call picture_rules,$(TILE),place,,760))
-place-tile: $(OUT)/$(TILE)/place/$(TILE).png
+place-tile: $(OUT)/$(TILE)/place/$(TILE).png $(OUT)/$(TILE)/place/scan_chains.txt
+
+# Clock tree, routing and finish repair timing with the slow and fast
+# libraries in one session.
+TILE_LATE_ENV := CORNERS="slow fast"
+$(eval $(call stage_rules,$(TILE),tile,cts,place,$(OUT)/$(TILE)/place/$(TILE).odb,,$(TILE_LATE_ENV)))
+$(eval $(call stage_rules,$(TILE),tile,route,cts,$(OUT)/$(TILE)/cts/$(TILE).odb,,$(TILE_LATE_ENV)))
+$(eval $(call stage_rules,$(TILE),tile,finish,route,$(OUT)/$(TILE)/route/$(TILE).odb,flow/common/gds.py,$(TILE_LATE_ENV)))
+$(eval $(call picture_rules,$(TILE),finish,,760))
+
+# Scan chain order of a stitched stage, for the shift simulation
+# chain_rules LEVEL,STAGE
+define chain_rules
+$(OUT)/$(1)/$(2)/scan_chains.txt: $(OUT)/$(1)/$(2)/$(1).odb scripts/scan_chains.tcl
+	@DEF_FILE=$(OUT)/$(1)/$(2)/$(1).def CHAIN_FILE=$$@.part LEF_FILES="$(CELL_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/scan_chains.tcl > $(OUT)/$(1)/$(2)/scan_chains.log 2>&1 \
+	  || { grep -v '^\[INFO' $(OUT)/$(1)/$(2)/scan_chains.log; exit 1; }
+	@mv $$@.part $$@
+	@grep '^chain' $(OUT)/$(1)/$(2)/scan_chains.log
+endef
+
+$(eval $(call chain_rules,$(TILE),place))
+$(eval $(call chain_rules,$(TILE),finish))
+scan-chains-tile: $(OUT)/$(TILE)/finish/scan_chains.txt
+finish-tile: $(OUT)/$(TILE)/finish/$(TILE).png $(OUT)/$(TILE)/finish/scan_chains.txt
+.PHONY: scan-chains-tile
 
 # CI: the tile from synthesis through global placement. The stage stops on
 # an endpoint without a timing check, a constraint that matches nothing, an
@@ -109,17 +134,19 @@ ci-flow:
 	  || { echo "ci-flow: FAILED (the stage's log is named above)"; exit 1; }; \
 	echo "ci-flow: passed in $$(($$(date +%s) - start)) s"
 
-# Tile abstract for the top: LEF, and Liberty at each corner in a session of its own
+# Tile views for the top, from the finished tile: LEF, and Liberty at each
+# corner in a session of its own
 TILE_VIEWS := $(addprefix $(OUT)/$(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib)
 
-$(OUT)/$(TILE)/abstract/inputs.sha: $(OUT)/$(TILE)/place/inputs.sha FORCE
+$(OUT)/$(TILE)/abstract/inputs.sha: $(OUT)/$(TILE)/finish/inputs.sha FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/tile/abstract.tcl constraints/$(TILE).sdc constraints/$(TILE).views.sdc
 
-$(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/place/$(TILE).odb
-	@echo "abstract of $(TILE): $(OUT)/$(TILE)/abstract/"
+$(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/finish/$(TILE).odb
+	@echo "views of $(TILE): $(OUT)/$(TILE)/abstract/"
 	@for corner in slow typical fast; do \
-	  LEVEL=$(TILE) STAGE=abstract STAGE_DIR=$(OUT)/$(TILE)/abstract INPUT_DB=$(OUT)/$(TILE)/place/$(TILE).odb \
+	  LEVEL=$(TILE) STAGE=abstract STAGE_DIR=$(OUT)/$(TILE)/abstract INPUT_DB=$(OUT)/$(TILE)/finish/$(TILE).odb \
+	    INPUT_SPEF=$(OUT)/$(TILE)/finish/$(TILE).spef \
 	    SDC_FILE=$(ROOT)/constraints/$(TILE).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
 	    HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) CORNER=$$corner \
 	    $(PNR_RUN) flow/tile/abstract.tcl > $(OUT)/$(TILE)/abstract/abstract_$$corner.log 2>&1 \
@@ -127,6 +154,16 @@ $(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/place/$(TIL
 	done
 
 abstract-tile: $(TILE_VIEWS)
+
+# Hand-off views of the tile
+HANDOFF := $(OUT)/handoff/$(TILE)
+handoff-tile: $(TILE_VIEWS) $(OUT)/$(TILE)/finish/$(TILE).odb $(OUT)/$(TILE)/finish/scan_chains.txt
+	@mkdir -p $(HANDOFF)
+	@cp $(TILE_VIEWS) $(HANDOFF)/
+	@cp $(addprefix $(OUT)/$(TILE)/finish/$(TILE),.gds .v .spef .sdc) $(HANDOFF)/
+	@cp $(OUT)/$(TILE)/finish/scan_chains.txt $(HANDOFF)/$(TILE)_scan_chains.txt
+	@echo "hand-off of $(TILE): $(HANDOFF)"; ls $(HANDOFF)
+.PHONY: handoff-tile
 
 # Top stages, from the tile's abstract
 TILE_ABSTRACT := $(OUT)/$(TILE)/abstract
@@ -144,5 +181,27 @@ $(eval $(call stage_rules,$(TOP),top,place,pdn,$(OUT)/$(TOP)/pdn/$(TOP).odb,$(TO
 $(eval $(call picture_rules,$(TOP),place,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef,2400))
 place-top: $(OUT)/$(TOP)/place/$(TOP).png
 
+# Top: scan stitching and clock trees, routing and finish, repaired at the
+# slow and fast corners in one session. The finish merges the routed tile's
+# GDS.
+TOP_LATE_ENV := $(TOP_STAGE_ENV) CORNERS="slow fast" TILE_GDS=$(OUT)/$(TILE)/finish/$(TILE).gds
+TOP_CTS_INPUTS += flow/top/scan.tcl flow/top/clock_report.tcl
+TOP_FINISH_INPUTS += flow/top/scan.tcl flow/top/clock_report.tcl flow/top/merge_gds.py
+$(eval $(call stage_rules,$(TOP),top,cts,place,$(OUT)/$(TOP)/place/$(TOP).odb,$(TOP_CTS_INPUTS),$(TOP_LATE_ENV)))
+$(eval $(call stage_rules,$(TOP),top,route,cts,$(OUT)/$(TOP)/cts/$(TOP).odb,,$(TOP_LATE_ENV)))
+$(eval $(call stage_rules,$(TOP),top,finish,route,$(OUT)/$(TOP)/route/$(TOP).odb,$(TOP_FINISH_INPUTS),$(TOP_LATE_ENV)))
+$(eval $(call picture_rules,$(TOP),finish,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef,2400))
+finish-top: $(OUT)/$(TOP)/finish/$(TOP).png
+
+# Hand-off views of the top
+HANDOFF_TOP := $(OUT)/handoff/$(TOP)
+handoff-top: $(OUT)/$(TOP)/finish/$(TOP).odb
+	@mkdir -p $(HANDOFF_TOP)
+	@cp $(addprefix $(OUT)/$(TOP)/finish/$(TOP),.gds .def .v .spef .sdc) $(HANDOFF_TOP)/
+	@cp $(OUT)/$(TOP)/finish/scan_chains.txt $(HANDOFF_TOP)/$(TOP)_scan_chains.txt
+	@echo "hand-off of $(TOP): $(HANDOFF_TOP)"; ls $(HANDOFF_TOP)
+.PHONY: finish-top handoff-top
+
 -include model/model.mk tb/tb.mk
 -include tools/equiv.mk scripts/checks.mk
+-include scripts/own.mk

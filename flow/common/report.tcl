@@ -46,6 +46,15 @@ proc report_stage {} {
   puts $summary [format "%-26s %s" stage "$::env(LEVEL) $::env(STAGE)"]
   puts $summary [format "%-26s %.1f" "worst setup slack (ps)" [worst_slack -max]]
   puts $summary [format "%-26s %.1f" "total negative slack (ps)" [total_negative_slack -max]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $summary [format "%-26s %.1f" "worst hold slack (ps)" [worst_slack -min]]
+    if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+      foreach scene $::env(CORNERS) {
+        puts $summary [format "%-26s %.1f / %.1f" "$scene setup / hold (ps)" \
+          [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+      }
+    }
+  }
   puts $summary [format "%-26s %.2f" "core area (um2)" $core_area]
   puts $summary [format "%-26s %.2f" "macro area (um2)" $macro_area]
   puts $summary [format "%-26s %.2f" "cell area (um2)" $cell_area]
@@ -62,5 +71,18 @@ proc report_stage {} {
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $dir/setup_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/design_rules.rpt
   report_tns > $dir/tns.rpt
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_checks -path_delay min -group_path_count 20 -digits 1 > $dir/hold_paths.rpt
+    if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+      set scene_options [lmap scene $::env(CORNERS) {list -scenes $scene}]
+    } else {
+      set scene_options [list {}]
+    }
+    file delete $dir/clock.rpt
+    foreach options $scene_options {
+      report_clock_skew -digits 1 {*}$options >> $dir/clock.rpt
+      report_clock_latency -digits 1 {*}$options >> $dir/clock.rpt
+    }
+  }
   report_design_area > $dir/area.rpt
 }

@@ -1,14 +1,14 @@
-# dsu_tile abstract for the top: LEF, and Liberty for the session's corner
+# dsu_tile views for the top: LEF, and Liberty for the session's corner
 
 source $::env(FLOW_DIR)/common/checkpoint.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 
 # The views come from the constraints without port drivers, because a timing
 # model counts the clock port's driver into every arc.
+set ::clock_tree_built 1
 read_db $::env(INPUT_DB)
+read_spef $::env(INPUT_SPEF)
 read_constraints [file rootname $::env(SDC_FILE)].views.sdc
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 
 set corner_name [string tolower $corner_tag]
 write_timing_model -library_name ${level}_$corner_name $stage_dir/${level}_$corner_name.lib

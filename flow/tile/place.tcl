@@ -1,11 +1,14 @@
-# dsu_tile placement from the global placement: port buffers, repair at the
-# slow corner and detailed placement
+# dsu_tile placement from the global placement: scan chains, port buffers,
+# repair at the slow corner and detailed placement
 
 source $::env(FLOW_DIR)/common/checkpoint.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 
 load_checkpoint
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+stitch_scan_chains $scan_chains
 estimate_parasitics -placement
 
 # port buffers, then slew, load and fanout repair

@@ -19,6 +19,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set scan_enable scan_en
 set scan_exclude {}
+set scan_chains 4
 
 # power grid
 set rail_width 0.018
@@ -35,3 +36,28 @@ set place_density 0.62
 # scan_en arrival for the setup repair (ps): the SDC's 444 plus about 340
 # that the top takes to reach the tiles at the far end of the die
 set scan_enable_arrival 780
+
+# clock tree
+# The tree is estimated on M5, whose resistance is a third of the platform's
+# default clock wire, and built of strong LVT buffers to keep insertion short.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+# Hold is repaired 10 ps past the SDC's uncertainty, because flat timing of
+# the top reads hold inside a tile 4 to 6 ps worse than the tile alone.
+set hold_margin 10
+set setup_margin 5
+
+# routing
+set route_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M5
+
+# finish
+# Each flavour needs its own fillers, because the implant layers differ.
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -87,3 +87,43 @@ set signal_estimate_layers {M4 M5}
 set clock_estimate_layer M5
 set place_density 0.65
 set setup_margin 0.0
+
+# Scan
+# Chains 0 to 3 run on clk through the twelve tiles and then through a strip
+# of the column each. Chain 4 takes the cfg_clk registers.
+set scan_chain_count 4
+set scan_register_clock cfg_clk
+set scan_band_height 1.08
+set scan_port_buffer BUFx4_ASAP7_75t_R
+set synchronizer_first_stage {*_sync.meta*}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set sram_clock_pins {wclk rclk}
+set hold_margin 10
+set late_setup_margin 5
+# scan_en is held by case analysis in both sign-off modes, so only the flow
+# times it. The late stages count it from the ideal clock edge as placement
+# does, because from the tree's mean arrival it would miss the one-period
+# bound into the cfg_clk domain by some 160 ps.
+set scan_enable_arrival 444
+
+# Routing
+set route_bottom_layer M2
+set route_top_layer M7
+set route_adjustment 0.20
+# The core ports turn from M7 onto M6 at the die's north and south edges
+# beside their windows, and the tile buses cross the tiles on M6, so the
+# upper two layers keep more of their tracks.
+set route_upper_layers M6-M7
+set route_upper_adjustment 0.05
+
+# Finish
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

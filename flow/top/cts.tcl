@@ -1,0 +1,109 @@
+# Top level scan stitching and clock trees, then setup and hold repair at the
+# slow and fast corners
+
+source $::env(FLOW_DIR)/common/checkpoint.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/scan.tcl
+source $::env(FLOW_DIR)/top/clock_report.tcl
+
+load_checkpoint
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layers $signal_estimate_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Scan chains
+stitch_top_chains $scan_chain_count $scan_register_clock $scan_band_height $scan_port_buffer \
+  $synchronizer_first_stage
+detailed_placement
+write_top_chains $stage_dir/scan_chains.txt $scan_chain_count
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own with the tiles, which is
+# balanced to the tiles' insertion delay and so reaches the SRAMs far ahead of
+# their registers. Their clock pins are taken off the net here and joined to
+# a leaf of the register tree once it is built.
+set sram_master [[ord::get_db] findMaster $sram_cell]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# Clock trees
+# Tiles are sinks with the insertion delay of their timing view, so the tree
+# reaches their clock pins early by that much and a tile's bus registers are
+# clocked with the column's.
+estimate_parasitics -placement
+hook cts_start
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Each SRAM clock pin goes to the nearest net that clocks registers directly.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaf_nets $net
+  }
+}
+foreach iterm $sram_clocks {
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set best ""
+  set best_distance 0
+  foreach net $leaf_nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the mean clock arrival at our registers, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_input_delay -clock clk -max $scan_enable_arrival [get_ports $scan_enable]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $late_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+hook cts_end
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_stage
+report_tile_clocks $stage_dir/reports/clock_tiles.rpt
+save_checkpoint
