@@ -3,9 +3,10 @@ Runs
 
 Each run below decided something, and most have a short record beside this
 file. Timing is setup at the slow corner (SS) with scan flops, clock gates, 5%
-OCV and 33 ps of uncertainty, on placement wire estimates with an ideal clock.
-Hold, global-route overflow and DRC are measured from the clock tree and
-routing stages on, so they are not given yet. Each stage's reports are in
+OCV and 33 ps of uncertainty. Up to placement it rests on wire estimates with
+an ideal clock. From the clock tree on the clock is propagated, and hold is
+the worst of SS and FF, with extracted wires after routing. Overflow is that
+of global routing and DRC the router's markers. Each stage's reports are in
 ``build/LEVEL/STAGE/reports``.
 
 .. list-table::
@@ -156,6 +157,78 @@ routing stages on, so they are not given yet. Each stage's reports are in
      -
      - 2,938.8 um2, 49.1%
      - 39 s from an empty ``build/``; fails as meant on each check (``2026-12-20-ci-flow.rst``)
+   * - tile back end
+     - 2026-12-20
+     - 836e5b5 with flow edits
+     - tile
+     - route
+     - +85.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,106.1 um2, 51.9%
+     - chains stitched, tree, routing and GDS; 54% missed (``2026-12-20-tile-back-end.rst``)
+   * - tile sign-off 1
+     - 2026-12-20
+     - 836e5b5 with flow edits
+     - tile
+     - sign-off
+     - +94.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,106.1 um2, 51.9%
+     - FAIL on gate-level runs from all ones (top RTL assertion) and stale pending rows; 45 min 53 s
+   * - tile sign-off 2
+     - 2026-12-20
+     - 836e5b5 with flow edits
+     - tile
+     - sign-off
+     - +94.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,106.1 um2, 51.9%
+     - SIGNOFF PASS in 44 min 10 s; recorded in ``signoff.csv``
+   * - tile sign-off 3
+     - 2026-12-20
+     - 836e5b5 with flow edits
+     - tile
+     - sign-off
+     - +94.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,106.1 um2, 51.9%
+     - SIGNOFF PASS in 47 min 14 s on the final scripts; same GDS after a rebuild
+   * - smaller outline
+     - 2026-12-20
+     - 836e5b5 with flow edits
+     - tile
+     - finish
+     - +74.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,117.6 um2, 54.2% of 82.512 x 73.44 um
+     - trial only; routes clean at a global-route adjustment of 0.15
+   * - top back end
+     - 2026-12-20
+     - 8a13e43 with flow edits
+     - top
+     - finish
+     - +114.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 9,776.4 um2 of cells, 56,241 cells
+     - chains stitched, trees, routing on M2 to M7 and merged GDS (``2026-12-20-top-back-end.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

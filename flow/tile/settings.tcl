@@ -38,8 +38,9 @@ set place_density 0.62
 set scan_enable_arrival 780
 
 # clock tree
-# The tree is estimated on M5, whose resistance is a third of the platform's
-# default clock wire, and built of strong LVT buffers to keep insertion short.
+# The tree is estimated on M5, whose resistance is under half that of the
+# platform's default clock wire, and built of strong LVT buffers to keep
+# insertion short.
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
