@@ -75,7 +75,7 @@ proc check_pins {name patterns edge low high layers} {
   set count 0
   set faults {}
   foreach bterm [$::block getBTerms] {
-    if {[[$bterm getNet] getSigType] ne "SIGNAL" || ![matches [$bterm getName] $patterns]} {
+    if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK} || ![matches [$bterm getName] $patterns]} {
       continue
     }
     incr count
@@ -123,8 +123,9 @@ proc trace_back {net} {
   return {}
 }
 
-# The next stop of a scan chain on a net, through buffers: a scan flop (its
-# QN), a tile (its scan_out pin of the same chain) or a scan output port.
+# The next stop of a scan chain on a net, through buffers and inverters
+# (repair may hang a link on an inverter pair): a scan flop (its QN), a tile
+# (its scan_out pin of the same chain) or a scan output port.
 proc chain_next {net depth} {
   if {$net eq "NULL"} {
     return {}
@@ -147,7 +148,7 @@ proc chain_next {net depth} {
   if {$depth < 8} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
         set found [chain_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
         if {[llength $found]} {
           return $found
@@ -208,7 +209,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {[$master getType] ni {CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
   }
   if {[regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {

@@ -16,3 +16,7 @@ endef
 
 $(eval $(call check_floorplan_rules,$(TILE),check-floorplan-tile,gpl,))
 $(eval $(call check_floorplan_rules,$(TOP),check-floorplan-top,place,$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef))
+
+# the same targets on the finished layouts
+$(eval $(call check_floorplan_rules,$(TILE),check-floorplan-tile-final,finish,))
+$(eval $(call check_floorplan_rules,$(TOP),check-floorplan-top-final,finish,$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef))
