@@ -9,19 +9,6 @@ module dsu_credits
   output logic [TILES-1:0][3:0] credit
 );
 
-`ifndef SYNTHESIS
-  // Checks start after the first reset, because gate-level runs begin from
-  // random register states in which no invariant holds yet.
-  bit checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
-`endif
-
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -34,6 +21,16 @@ module dsu_credits
     end
 
 `ifndef SYNTHESIS
+    // Checks start after the first reset, because gate-level runs begin from
+    // random register states in which no invariant holds yet.
+    bit checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     take_needs_credit: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) take[t] |-> credit[t] != '0);
     credit_bounded: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credit[t] <= 4'(TILE_ENTRIES));
 `endif
