@@ -205,3 +205,19 @@ handoff-top: $(OUT)/$(TOP)/finish/$(TOP).odb
 -include model/model.mk tb/tb.mk
 -include tools/equiv.mk scripts/checks.mk
 -include scripts/own.mk
+
+# Sign-off of every level from a clean checkout: both levels to GDS and their
+# hand-off views, the whole sign-off run of the tile and then of the top, and
+# the project's own checks on the finished layouts. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_CORES ?= 4
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-tile handoff-top || failed="$$failed layout"; \
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
+	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"

@@ -229,6 +229,30 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 9,776.4 um2 of cells, 56,241 cells
      - chains stitched, trees, routing on M2 to M7 and merged GDS (``2026-12-20-top-back-end.rst``)
+   * - top sign-off 1
+     - 2026-12-20
+     - 8a13e43 with flow edits
+     - top
+     - sign-off
+     - +132
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,776.4 um2 of cells
+     - FAIL on clock slew at TT (60.9 ps), IR drop (7.9% / 10.9%), an RTL switch and unread inputs; DRC and mutants unfinished
+   * - top SRAM clocks
+     - 2026-12-20
+     - 8a13e43 with flow edits
+     - top
+     - finish
+     - +73.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,723.4 um2 of cells, 55,477 cells
+     - each SRAM on its own clock buffer; worst register clock slew 32.1 ps at TT; not signed off
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

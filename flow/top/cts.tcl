@@ -21,19 +21,21 @@ write_top_chains $stage_dir/scan_chains.txt $scan_chain_count
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own with the tiles, which is
 # balanced to the tiles' insertion delay and so reaches the SRAMs far ahead of
-# their registers. Their clock pins are taken off the net here and joined to
-# a leaf of the register tree once it is built.
+# their registers. Their clock pins are taken off the net here and hung on
+# the register tree once it is built.
 set sram_master [[ord::get_db] findMaster $sram_cell]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram_master} {
     continue
   }
+  set iterms {}
   foreach pin $sram_clock_pins {
     set iterm [$inst findITerm $pin]
-    lappend sram_clocks $iterm
+    lappend iterms $iterm
     $iterm disconnect
   }
+  lappend sram_clocks $inst $iterms
 }
 
 # Clock trees
@@ -44,8 +46,11 @@ estimate_parasitics -placement
 hook cts_start
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Each SRAM clock pin goes to the nearest net that clocks registers directly.
-set leaf_nets {}
+# Each SRAM gets a clock buffer of its own beside the nearest leaf buffer of
+# the register tree, driven from that buffer's input. Its two clock pins load
+# 50 fF, which on the leaf net itself took the leaf's registers past the
+# clock slew limit.
+set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -57,31 +62,39 @@ foreach net [$block getNets] {
       incr registers
     }
   }
-  if {$registers} {
-    lappend leaf_nets $net
+  set driver [net_driver $net]
+  if {$registers && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaf_drivers [$driver getInst]
   }
 }
-foreach iterm $sram_clocks {
-  set pin_box [$iterm getBBox]
-  set x [$pin_box xMin]
-  set y [$pin_box yMin]
+set sram_index 0
+foreach {inst iterms} $sram_clocks {
+  set pin_box [[lindex $iterms 0] getBBox]
   set best ""
   set best_distance 0
-  foreach net $leaf_nets {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+  foreach leaf $leaf_drivers {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_index]
+  set box [$best getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  foreach iterm $iterms {
+    $iterm connect $sram_net
+  }
+  puts "clock: [$inst getName] on [$buffer getName], beside [$best getName]"
+  incr sram_index
 }
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean clock arrival at our registers, so the

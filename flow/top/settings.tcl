@@ -119,7 +119,7 @@ set route_adjustment 0.20
 # beside their windows, and the tile buses cross the tiles on M6, so the
 # upper two layers keep more of their tracks.
 set route_upper_layers M6-M7
-set route_upper_adjustment 0.05
+set route_upper_adjustment 0.0
 
 # Finish
 set filler_cells {
