@@ -8,35 +8,49 @@ through a reorder SRAM for that core. Results are bit-exact IEEE 754 in the
 five RISC-V rounding modes. It is built in the ASAP7 PDK for 900 MHz at the
 slow corner.
 
-![The placed top: twelve tiles in two rows, the control column with four SRAMs in the middle](doc/images/vaquita_dsu_placed.png)
+![The routed top: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
-registers in [doc/interface.rst](doc/interface.rst), and the review of its plan
-in [doc/design_review.rst](doc/design_review.rst).
+registers in [doc/interface.rst](doc/interface.rst), its integration in
+[doc/integration.rst](doc/integration.rst), and the review of its plan in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels are placed on their designed floorplans, with scan flops, and
-meet 1.111 ns at the slow corner on placement estimates. Clock trees, routing,
-GDS and the sign-off run are not done yet, so nothing is signed off. The
-figures below come from commit `f67b9e7` and the runs listed in
-[runs/README.rst](runs/README.rst).
+**Not signed off.** Both levels are routed to GDS. The tile's whole sign-off
+run ended `SIGNOFF PASS`. The top's first whole run passed timing at every
+corner, equivalence, LVS, crossings and the gate-level runs, and failed on
+static IR drop and on clock slew (since mended in the flow, not yet run
+again). Its DRC and mutant checks were stopped before they finished. Open
+items are listed with their figures in [signoff/pending](signoff/pending).
+The RTL is not frozen yet.
+
+The figures below come from the runs named in
+[runs/README.rst](runs/README.rst): the layouts of commit `57eeff4`
+(tile sign-off 3, top sign-off 1) and the testbench of commit `d5a1236`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner | 1.111 ns | tile +43.2 ps, top +21.9 ps worst setup slack after placement | runs "tile final", "top final" |
+| core clock, every corner | 1.111 ns | tile +94.2 ps setup (SS), +8.9 ps hold (FF); top +132 ps setup (SS), +7.0 ps hold (FF) | tile sign-off 3, top sign-off 1 |
 | binary64 latency, no contention | 44 cycles | 42 cycles | bench `+test=latency` |
-| sustained binary64 results a cycle | 0.4 x `ENGINES` = 1.6 | 1.655 | bench `+test=workload` |
-| tile utilization | 54% | 49.7% placed, 54.6% with 10% for tree and hold | run "tile final" |
+| sustained binary64 results a cycle | 0.4 x `ENGINES` = 1.6 (locked goal 1.2) | 1.655 | bench `+test=workload` |
+| tile utilization | 54% | 51.9% routed (missed) | tile back end |
 | channels between partitions | 10 um | 8.64 um | `make check-floorplan-top` |
-| SLVT share of cells | 32% | tile 6.0%, top 5.5% | runs "tile final", "top final" |
-| static IR drop, tile plus top | 3% a rail | not measured | |
-| operand file share of tile cell area | 35% | 28.4% after synthesis | run "engines" |
-| timing exceptions on operand-file paths | none | the tile's SDC has no exception | `constraints/dsu_tile.sdc` |
+| SLVT share of cells | 32% | tile 5.0%, top 5.5% | tile sign-off 3, `make check-slvt-top` |
+| static IR drop, tile | 1.0% | 0.20% | tile sign-off 3 |
+| static IR drop, top | 2.0% | VDD 7.93%, VSS 10.88% (missed) | top sign-off 1 |
+| static IR drop, tile plus top | 3% a rail | missed (top alone over) | |
+| operand file share of tile cell area | 35% | 27.0% placed | `make check-opfile-area` |
+| timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
 | tile cells | 26,000 planned | 17,151 after synthesis (`ENGINES` = 4) | run "engines" |
 | top's own cells | 24,000 planned | 29,731 after synthesis | runs/cells-by-unit.rst |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/2026-12-20-mutants.rst |
+| line and branch coverage | 90% | 99.75%, 99.68% | runs/2026-12-20-mutants.rst |
 
-Open items are listed in [signoff/pending](signoff/pending).
+The scan shift through every chain passes on the finished top with its
+finished tiles, and the four-state reset simulation on the RTL and on the
+synthesized and placed netlists. Flat timing across the hierarchy has not
+run yet.
 
 ## Building and testing
 
@@ -54,11 +68,14 @@ Other targets of the Makefile:
 
 | Target | What it does |
 |---|---|
-| `make place-tile abstract-tile` | the tile from synthesis to placement, and its LEF and Liberty views |
-| `make place-top` | the top from synthesis to placement, against the tile's views |
+| `make place-tile`, `make place-top` | each level from synthesis to placement |
+| `make abstract-tile` | the routed tile's LEF and Liberty views for the top |
 | `make model-check` | the reference model against the host's floating point |
 | `make bench` | every testbench run in Verilator |
 | `make equiv-tile`, `make equiv-top` | the layout netlist against the RTL |
+| `make finish-tile handoff-tile`, `make finish-top handoff-top` | each level to GDS, and its hand-off views in `build/handoff/` |
+| `make own-checks` | the project's own checks of the targets that sign-off does not measure |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the own checks |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
