@@ -253,6 +253,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 9,723.4 um2 of cells, 55,477 cells
      - each SRAM on its own clock buffer; worst register clock slew 32.1 ps at TT; not signed off
+   * - top IR
+     - 2026-12-20
+     - 07d896f with flow edits
+     - top
+     - finish
+     - +65.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,672.8 um2 of cells, 56,296 cells
+     - denser M8 and M9, M7 and wider M5 in the column, bump pads as nine feed points; static drop 2.82% (VDD) and 2.99% (VSS) against 2.0% (``2026-12-20-top-ir.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

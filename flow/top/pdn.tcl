@@ -59,11 +59,38 @@ foreach {net distance y} $m6_straps {
 }
 
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+
+# The column gets a second M7 pair halfway between those of the core grid, so
+# that the M6 straps carry the SRAMs' current a shorter way. The core ports'
+# windows lie outside the column, so their pins keep their tracks.
+set column_west 0.0
+set column_east $die_width
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$die xMax] / 2} {
+      set column_west [expr {max($column_west, [$box xMax] / double($dbu))}]
+    } else {
+      set column_east [expr {min($column_east, [$box xMin] / double($dbu))}]
+    }
+  }
+}
+foreach {net first} [list VDD [expr {$m7_offset + $m7_pitch / 4}] VSS [expr {$m7_offset + 3 * $m7_pitch / 4}]] {
+  for {set x $first} {$x < $column_east} {set x [expr {$x + $m7_pitch}]} {
+    if {$x - $m7_width / 2 > $column_west && $x + $m7_width / 2 < $column_east} {
+      add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -offset $x -pitch $die_width -number_of_straps 1
+    }
+  }
+}
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 
-# Each M9 strap lies under one column of bumps of its net.
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
-  -spacing [expr {$bump_pitch / 2 - $m9_width}] -offset $bump_first_vdd -starts_with POWER
+# M9 in groups of four straps a net, the first VDD strap one step west of
+# its bump column
+for {set x $m9_step} {$x + $m9_width / 2 < $die_width} {set x [expr {$x + $m9_step}]} {
+  set slot [expr {round(($x - $bump_first_vdd) / $m9_step) + 1}]
+  set net [expr {$slot % 8 < 4 ? "VDD" : "VSS"}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -nets $net -offset $x -pitch $die_width -number_of_straps 1
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

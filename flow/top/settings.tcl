@@ -40,8 +40,9 @@ set west_pin_layers {M4 M6}
 # Power grid
 set rail_width 0.018
 
-# M5 straps over the column and channels, where the top has rows of its own
-set m5_width 0.12
+# M5 straps over the column and channels, where the top has rows of its own.
+# At 0.216 um the M5 to M6 vias over the SRAMs get four cuts instead of two.
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 2.16
 set m5_offset 1.5
@@ -65,15 +66,17 @@ set m7_pitch 21.6
 set m7_offset 5.4
 
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m8_offset 4.0
 
-# Bumps stand on a 50 um array for each rail, VSS 25 um to the east of VDD,
-# and each M9 strap runs under one column of them (centres at x = 25 + 50k
-# for VDD).
+# Bumps stand on a 50 um array for each rail, VSS 25 um to the east of VDD
+# (VDD columns at x = 25 + 50k). M9 straps lie on a grid of an eighth of that
+# pitch, four of VDD and then four of VSS, so that the 16 um pad of each bump
+# covers three straps of its own net.
 set bump_pitch 50.0
 set bump_first_vdd 25.0
 set m9_width 1.6
+set m9_step [expr {$bump_pitch / 8}]
 
 # cut pitches that keep the upper vias apart by the deck's spacing
 set v6_cut_pitch 0.078
