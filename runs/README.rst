@@ -265,7 +265,21 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 9,672.8 um2 of cells, 56,296 cells
      - denser M8 and M9, M7 and wider M5 in the column, bump pads as nine feed points; static drop 2.82% (VDD) and 2.99% (VSS) against 2.0% (``2026-12-20-top-ir.rst``)
+   * - CI, clean clone
+     - 2026-12-20
+     - 6097e5b
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scripts/ci`` from a fresh clone with an empty build folder and HOME: 9 steps passed, 0 failed, in about 18 minutes (mutants 9.5 of them) while other runs shared the machine
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
-come from the runs "tile final" and "top final".
+come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
+from "tile sign-off 3" and ``doc/images/vaquita_dsu_routed.png`` from "top SRAM
+clocks".

@@ -20,8 +20,9 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 **Not signed off.** Both levels are routed to GDS. The tile's whole sign-off
 run ended `SIGNOFF PASS`. The top's first whole run passed timing at every
 corner, equivalence, LVS, crossings and the gate-level runs, and failed on
-static IR drop and on clock slew (since mended in the flow, not yet run
-again). Its DRC and mutant checks were stopped before they finished. Open
+static IR drop and on clock slew. The slew is mended in the flow and the drop
+brought from about 11% to 3% by a power and IR run on the new grid, but the
+whole sign-off has not been run again. Its DRC and mutant checks were stopped before they finished. Open
 items are listed with their figures in [signoff/pending](signoff/pending).
 The RTL is not frozen yet.
 
@@ -38,7 +39,7 @@ The figures below come from the runs named in
 | channels between partitions | 10 um | 8.64 um | `make check-floorplan-top` |
 | SLVT share of cells | 32% | tile 5.0%, top 5.5% | tile sign-off 3, `make check-slvt-top` |
 | static IR drop, tile | 1.0% | 0.20% | tile sign-off 3 |
-| static IR drop, top | 2.0% | VDD 7.93%, VSS 10.88% (missed) | top sign-off 1 |
+| static IR drop, top | 2.0% | VDD 2.82%, VSS 2.99% after the grid fix (missed; 7.93% and 10.88% before) | top IR, top sign-off 1 |
 | static IR drop, tile plus top | 3% a rail | missed (top alone over) | |
 | operand file share of tile cell area | 35% | 27.0% placed | `make check-opfile-area` |
 | timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
@@ -47,10 +48,11 @@ The figures below come from the runs named in
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | runs/2026-12-20-mutants.rst |
 | line and branch coverage | 90% | 99.75%, 99.68% | runs/2026-12-20-mutants.rst |
 
-The scan shift through every chain passes on the finished top with its
-finished tiles, and the four-state reset simulation on the RTL and on the
-synthesized and placed netlists. Flat timing across the hierarchy has not
-run yet.
+The scan shift through every chain passed on the finished top of run "top
+back end" with its finished tiles (the layout of run "top IR" has not been
+shifted yet), and the four-state reset simulation passed on the RTL and on the
+synthesized and placed netlists. Flat timing across the hierarchy has not run
+yet.
 
 ## Building and testing
 
