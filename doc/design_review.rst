@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and had only the requirements and the plan. Each finding below came with a
-case that failed on the plan as it then stood. The plan and the specification
-carry the fixes. A second set of cases (S1 to S5) came later from a reading of
-the plan and the requirements.
+The table holds the faults found in the plan before design work began. Each
+came with a case that failed on the plan as it then stood, and the plan and
+the specification carry the fixes. Findings R1 to R5 came from the first
+review of the plan, and cases S1 to S5 from a later reading of the plan and
+the requirements.
 
 .. list-table::
    :header-rows: 1
