@@ -24,7 +24,7 @@ the requirements.
    * - R2
      - the top's own cells are far over 15,000: the sideband alone is 8,704 flops and about 4,400 cells of head read muxes
      - high
-     - the top is counted at about 24,000 cells and the column is sized for it
+     - the top is counted at about 24,000 cells and the column is sized for it. After the first synthesis the plan was corrected to 30,000 cells (limit 60,000), and the tile's to 17,200 at four engines (limit 34,400)
      - the top's first synthesis, counted by unit in ``runs/cells-by-unit.rst`` (29,731 cells), and sign-off's size check at every run
    * - R3
      - the tile outline is too small for 54%: scan, placement, tree and repair grow 3,500 um2 to 4,200 to 4,900 um2, or 58 to 68% of 92 x 78 um

@@ -389,6 +389,8 @@ SLVT share of cells, each level             32%          own script
 static IR drop, tile plus top               3% a rail    sign-off and own script
 operand file share of tile cell area        35%          own script
 timing exceptions on operand-file paths     none         own script
+tile outline, frozen at RTL freeze          6,010 um2    sign-off
+top outline, frozen at RTL freeze           102,200 um2  sign-off
 ==========================================  ===========  ==========================
 
 Size
@@ -397,8 +399,25 @@ Size
 The tile was estimated at 26,000 cells with three engines. The first synthesis
 counted 12,306 cells with two engines, 14,587 with three and 17,598 with four
 (each engine is about 2,000 cells), so ``ENGINES`` is 4, the value nearest the
-estimate within the allowed 2 to 4. The tile is then about two thirds of its
-planned size, and its outline is sized from the placed tile as described above.
-The top's own cells were estimated at about 24,000, because the reorder
+estimate within the allowed 2 to 4. The top's own cells were estimated at
+15,000, and at about 24,000 after the design review, because the reorder
 sideband alone (8,704 flops and the head read muxes) is about 13,000 cells.
-The first synthesis counted 29,789. The counts by unit are in ``runs/``.
+The first synthesis counted 29,789.
+
+The planned sizes were then corrected from the trial synthesis with
+``ENGINES`` at the top of its range, and the limits follow them:
+
+=========  ==========================  ==========  ===========  ===========
+Level      Estimate                    Planned     Synthesized  Cell limit
+=========  ==========================  ==========  ===========  ===========
+tile       26,000 (three engines)      17,200      17,151       34,400
+top        15,000 (24,000 reviewed)    30,000      29,731       60,000
+=========  ==========================  ==========  ===========  ===========
+
+The tile's figure comes from the engines-per-tile run (four engines, since
+each engine is about 2,000 cells and three would leave the tile at 14,587).
+The top's comes from the count by unit, in which the four reorder units are
+71% of the cells. Both counts are in ``runs/cells-by-unit.rst``. The cell
+limit is twice the planned size, because synthesis settings alone move the
+count by about half. The tile's outline is sized from the placed tile, as
+described above.

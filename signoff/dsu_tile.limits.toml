@@ -1,7 +1,7 @@
 # Vaquita-DSU tile partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000                      # twice the tile's 26,000-cell estimate
+cells = 34400                      # ceiling: twice the planned 17,200 cells at ENGINES = 4 (trial synthesis 17,151)
 
 [limits]
 ir_drop_pct = 1.0                  # the tile's share of the 3% static drop; the top has 2.0%
@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at 54% utilization, 79.488 x 75.6 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6010

@@ -1,7 +1,7 @@
 # Vaquita-DSU top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 30000                      # twice the top's own 15,000-cell estimate
+cells = 60000                      # ceiling: twice the planned 30,000 own cells (first synthesis 29,731)
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% static drop; the tile has 1.0%
@@ -70,8 +70,13 @@ load_ff = 10
 # sustained workload and uncontended latency, from the testbench's FIGURE lines
 [[goal]]
 figure = "bench_b64_results_per_cycle"
-min = 1.2
+min = 1.6                          # 0.4 per engine, at ENGINES = 4
 
 [[goal]]
 figure = "bench_b64_latency_cycles"
 max = 44
+
+# outline from the tiles at 54% utilization, 639.36 x 159.84 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 102200
