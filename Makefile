@@ -182,6 +182,26 @@ check-tile-ir-sources: $(OUT)/$(TILE)/finish/ir_sources.toml
 	  || { echo "tile IR feed points FAIL, $(TILE_IR_SOURCES) differs from $<: run make tile-ir-sources"; exit 1; }
 .PHONY: tile-ir-sources check-tile-ir-sources
 
+# Feed points of the top's IR analysis, nine under each bump pad, from the bump
+# and M9 settings and the floorplan's die. The file is committed for the
+# sign-off configuration, and make signoff fails when the settings would give
+# other points.
+TOP_IR_SOURCES := signoff/$(TOP).ir_sources.toml
+TOP_IR_SETTINGS ?= flow/top/settings.tcl
+$(OUT)/$(TOP)/floorplan/ir_sources.toml: $(OUT)/$(TOP)/floorplan/$(TOP).odb FORCE
+	@DEF_FILE=$(OUT)/$(TOP)/floorplan/$(TOP).def TOP_SETTINGS=$(TOP_IR_SETTINGS) OUTPUT=$@.part \
+	  tclsh scripts/top_ir_sources.tcl
+	@mv $@.part $@
+
+top-ir-sources: $(OUT)/$(TOP)/floorplan/ir_sources.toml
+	@cp $< $(TOP_IR_SOURCES)
+	@echo "wrote $(TOP_IR_SOURCES)"
+
+check-top-ir-sources: $(OUT)/$(TOP)/floorplan/ir_sources.toml
+	@cmp -s $< $(TOP_IR_SOURCES) && echo "top IR feed points PASS, $(TOP_IR_SOURCES) matches the settings" \
+	  || { echo "top IR feed points FAIL, $(TOP_IR_SOURCES) differs from $<: run make top-ir-sources"; exit 1; }
+.PHONY: top-ir-sources check-top-ir-sources
+
 # Top stages, from the tile's abstract
 TILE_ABSTRACT := $(OUT)/$(TILE)/abstract
 TOP_STAGE_ENV := MACRO_LEFS="$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" \
@@ -226,15 +246,18 @@ handoff-top: $(OUT)/$(TOP)/finish/$(TOP).odb
 # Sign-off of every level from a clean checkout: both levels to GDS and their
 # hand-off views, the whole sign-off run of the tile and then of the top, and
 # the project's own checks on the finished layouts. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# an earlier one fails, and the target fails if any did. The runs apply the
+# release bars, so an open item fails them instead of leaving them open.
 SIGNOFF_CORES ?= 4
+SIGNOFF_RELEASE ?= --release
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-tile handoff-top || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory check-tile-ir-sources || failed="$$failed tile-ir-sources"; \
-	signoff run signoff/$(TILE).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
+	$(MAKE) --no-print-directory check-top-ir-sources || failed="$$failed top-ir-sources"; \
+	signoff run signoff/$(TILE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
 	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \

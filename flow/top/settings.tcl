@@ -82,6 +82,10 @@ set m8_offset 4.0
 # covers three straps of its own net.
 set bump_pitch 50.0
 set bump_first_vdd 25.0
+# The IR analysis feeds each 16 um pad at nine points, on its three straps at
+# the bump's y and 4 um above and below it, all inside the pad.
+set bump_pad_diameter 16.0
+set bump_point_rise 4.0
 # 2.0 um is the widest M9 strap.
 set m9_width 2.0
 set m9_step [expr {$bump_pitch / 8}]
