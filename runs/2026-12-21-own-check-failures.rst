@@ -117,7 +117,7 @@ Two more gaps were seen in the scripts, but not run:
 - The scan checks take only each chain's length and inversion from the chain
   file. A chain file with two chains swapped that have the same length and
   inversion (tile chains 0 to 2, top chains 0 to 2) passes, although the
-  netlist itself is still tested in full.
+  netlist itself is still tested in full. The order check below closes this.
 - The floorplan check skips a facing macro whose gap is negative, and
   keep-outs counts only standard cells, so two overlapping tiles would pass
   both items. Sign-off's placement check should catch an overlap.
@@ -126,3 +126,118 @@ A first attempt at the exception case, a false path from the ``issue_data``
 ports to the engines' divisor registers, passed. That was right, because the
 issue bus is registered at the tile's edge and no such path passes through
 the operand file.
+
+Top IR feed points
+------------------
+
+The top's IR feed points (675, nine under each of 75 bump pads) are now
+written by ``scripts/top_ir_sources.tcl`` from the bump and M9 settings and
+the floorplan's die, and ``make check-top-ir-sources`` (part of ``make
+signoff``) compares them with the committed
+``signoff/vaquita_dsu.ir_sources.toml``. The generated points equal the ones
+that top sign-off 4 read. With the bump pitch set to 40 um in a copy of the
+settings::
+
+  make check-top-ir-sources TOP_IR_SETTINGS=/var/cache/vaquita/bad_bump_settings.tcl
+
+  top_ir_sources: VDD 64 bumps, 576 points
+  top_ir_sources: VSS 45 bumps, 405 points
+  top IR feed points FAIL, signoff/vaquita_dsu.ir_sources.toml differs from .../floorplan/ir_sources.toml: run make top-ir-sources
+
+make exited with status 2, and the same target on the real settings passed.
+A DEF without a ``DIEAREA`` line and a missing DEF stopped the generator
+(``no UNITS or DIEAREA line``, ``can't read``).
+
+Scan chain order
+----------------
+
+The scan targets took only each chain's length and inversion from the chain
+file, so a file with two equal chains swapped passed. ``check-scan-tile`` and
+``check-scan-top`` now also check the order. ``scripts/scan_shift_args.tcl
+-probes`` reads the chain files and the stage netlists and writes
+``scan_order.svh`` into the level's folder under ``build/own_checks/``. The
+file holds one probe per chain flop (``dut.<instance>.QN``, at the top
+``dut.u_tile_N.<instance>.QN`` for tile flops), complemented where the QN
+output and the inversions from ``scan_in`` add up to one. After the shift
+test the bench feeds every chain its own stretch of one maximal-length
+sequence (x^17 + x^14 + 1). Once the longest chain is full, it reads all
+probes on 18 further cycles. A run of 18 bits of that sequence never recurs
+and is never the complement of another run, so a flop on the wrong chain or
+position, or behind the wrong inversions, reads a different run. At the top
+a position counts flops from ``scan_in`` through the tiles, so the top
+file's position 100 of chain 2 is flop 11992 (12 tiles of 992 come first).
+A name that the netlist does not hold, and a line that can't be read, stop
+the generator before the simulation.
+
+The good inputs were both levels' finish chain files and the stage netlists
+written from the finish DEFs. Each bad file changes one thing in a copy, and
+the targets were run as::
+
+  make check-scan-tile TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish THREADS=4 \
+    SCAN_TILE_CHAINS=/var/cache/vaquita/scan_order/bad_tile_chains.txt
+  make check-scan-top TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish THREADS=4 \
+    SCAN_TOP_CHAINS=/var/cache/vaquita/scan_order/bad_top_chains.txt
+
+Every bad run ended with make's exit status 2. The shift test still passed
+on every chain in the four swap cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - target
+     - bad chain file
+     - lines printed
+   * - check-scan-tile
+     - tile chains 0 and 2 swapped (992 flops each, not inverting)
+     - ``scan order chain 0 position 0  FAIL  u_opfile.g_entry[3].high_q[9]$_DFF_P_ holds the bits of chain 2 position 0``,
+       ``scan order chain 0  FAIL  992 of 992 flops hold other bits``,
+       ``scan order chain 2  FAIL  992 of 992 flops hold other bits``,
+       ``SCAN FAIL: 2 of 8 chain tests``
+   * - check-scan-tile
+     - tile chain 1, flops at positions 40 and 700 swapped
+     - ``scan order chain 1 position 40  FAIL  g_engine[3].u_engine.step[21]$_SDFFE_PP0P_ holds the bits of chain 1 position 700``,
+       ``scan order chain 1 position 700  FAIL  g_engine[1].u_engine.element_exponent[0]$_DFF_P_ holds the bits of chain 1 position 40``,
+       ``scan order chain 1  FAIL  2 of 992 flops hold other bits``
+   * - check-scan-tile
+     - tile chain 3 position 500 renamed from ``staged_carry_upper[55]`` to ``[75]``
+     - ``scan_shift_args: chain 3 position 500: no flop g_engine[1].u_engine.staged_carry_upper[75]$_DFF_P_ in dsu_tile``
+   * - check-scan-tile
+     - line 1201 without its inverting column
+     - ``scan_shift_args: .../bad_tile_line.txt:1201: 3 fields where 4 are expected: 1 208 u_opfile.g_entry[7].high_q[1]$_DFF_P_``
+   * - check-scan-top
+     - top chains 0 and 1 swapped (15111 flops each, inverting)
+     - ``scan order chain 0 position 11904  FAIL  g_queue[0].u_queue.g_entry[0].request_q[21]$_DFF_P_ holds the bits of chain 1 position 11904``,
+       ``scan order chain 0  FAIL  3207 of 15111 flops hold other bits``,
+       ``scan order chain 1  FAIL  3207 of 15111 flops hold other bits``,
+       ``SCAN FAIL: 2 of 10 chain tests``
+   * - check-scan-top
+     - top chain 2, file positions 100 and 2000 swapped
+     - ``scan order chain 2 position 11992  FAIL  g_queue[3].u_queue.tag_slot[4]$_DFF_P_ holds the bits of chain 2 position 13892``,
+       ``scan order chain 2 position 13892  FAIL  g_queue[1].u_queue.g_entry[1].request_q[109]$_DFF_P_ holds the bits of chain 2 position 11992``,
+       ``scan order chain 2  FAIL  2 of 15111 flops hold other bits``
+
+In the top's chain swap only the 3207 flops of the top itself fail. The
+tiles' parts of chains 0 and 1 are still right, because a ``u_tile_N`` entry
+stands for the tile chain with the top chain's number. The bench lists at most
+ten failing positions per chain.
+
+On the real chain files both targets pass, in 22 seconds together with
+four threads (the top's simulation alone took 9 seconds before the order
+test and 18 after it)::
+
+  scan order: 3969 probes in .../own_checks/dsu_tile/scan_order.svh
+  scan order chain 0  PASS  992 flops hold their positions' bits
+  scan order chain 3  PASS  993 flops hold their positions' bits
+  SCAN PASS
+  scan order: 60553 probes in .../own_checks/vaquita_dsu/scan_order.svh
+  scan order chain 0  PASS  15111 flops hold their positions' bits
+  scan order chain 3  PASS  15124 flops hold their positions' bits
+  scan order chain 4  PASS  96 flops hold their positions' bits
+  SCAN PASS
+
+We also cleared the inverting column of tile chain 0 position 500 and ran
+the simulator directly. The shift test failed on chain 0 (96 of 96 bits
+wrong), and the order test listed position 501 onwards as holding their own
+bits inverted (491 of 992 flops). The place stage's chain files were not
+run.

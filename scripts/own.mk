@@ -65,28 +65,38 @@ $(TOP_STAGE_NETLIST): $(OUT)/$(TOP)/$(TOP_CHECK_STAGE)/$(TOP).def scripts/def_ne
 	@LEF_FILES="$(CELL_LEFS) $(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" DEF_FILE=$< NETLIST=$@ \
 	  $(OPENROAD_RUN) scripts/def_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
 
-# Scan shift through every chain, with the chain files that stitching writes
+# Scan shift through every chain, and the order of the flops on it, with the
+# chain files that stitching writes. The order probes are generated into the
+# level's folder for each run and never kept in the repository.
 SCAN_TILE_NETLIST ?= $(TILE_STAGE_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_STAGE_NETLIST)
 SCAN_TILE_CHAINS ?= $(OUT)/$(TILE)/$(TILE_CHECK_STAGE)/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(OUT)/$(TOP)/$(TOP_CHECK_STAGE)/scan_chains.txt
 
+# scan_show LOG,STATUS: the bench's lines, or the end of the log where it stopped early
+scan_show = grep -E '^scan (chain|order)|SCAN' $(1); \
+  [ $(2) -eq 0 ] || grep -qE 'SCAN (PASS|FAIL)' $(1) || tail -3 $(1)
+
 check-scan-tile: $(CELL_MODELS) $(SCAN_TILE_NETLIST)
 	@test -n "$(SCAN_SIM)" || { echo "check-scan-tile: no simulator command (tools/own.mk)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/$(TILE)
-	@tclsh scripts/scan_shift_args.tcl $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TILE)/scan_args.txt
-	@$(SCAN_SIM) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) tests/scan_shift_tb.sv $$(cat $(OWN_DIR)/$(TILE)/scan_args.txt) \
-	  > $(OWN_DIR)/$(TILE)/scan_shift.log 2>&1; \
-	  status=$$?; grep -E '^scan chain|SCAN' $(OWN_DIR)/$(TILE)/scan_shift.log; \
+	@rm -f $(OWN_DIR)/$(TILE)/scan_order.svh
+	@tclsh scripts/scan_shift_args.tcl -probes $(OWN_DIR)/$(TILE)/scan_order.svh -netlist $(SCAN_TILE_NETLIST) \
+	  $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TILE)/scan_args.txt
+	@$(SCAN_SIM) $(SCAN_SIM_INCLUDE) $(OWN_DIR)/$(TILE) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) tests/scan_shift_tb.sv \
+	  $$(cat $(OWN_DIR)/$(TILE)/scan_args.txt) > $(OWN_DIR)/$(TILE)/scan_shift.log 2>&1; \
+	  status=$$?; $(call scan_show,$(OWN_DIR)/$(TILE)/scan_shift.log,$$status); \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(OWN_DIR)/$(TILE)/scan_shift.log
 
 check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 	@test -n "$(SCAN_SIM_TOP)" || { echo "check-scan-top: no simulator command (tools/own.mk)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/$(TOP)
-	@tclsh scripts/scan_shift_args.tcl $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TOP)/scan_args.txt
-	@$(SCAN_SIM_TOP) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan_shift_tb.sv \
-	  $$(cat $(OWN_DIR)/$(TOP)/scan_args.txt) > $(OWN_DIR)/$(TOP)/scan_shift.log 2>&1; \
-	  status=$$?; grep -E '^scan chain|SCAN' $(OWN_DIR)/$(TOP)/scan_shift.log; \
+	@rm -f $(OWN_DIR)/$(TOP)/scan_order.svh
+	@tclsh scripts/scan_shift_args.tcl -probes $(OWN_DIR)/$(TOP)/scan_order.svh -netlist $(SCAN_TILE_NETLIST) \
+	  -netlist $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS) > $(OWN_DIR)/$(TOP)/scan_args.txt
+	@$(SCAN_SIM_TOP) $(SCAN_SIM_INCLUDE) $(OWN_DIR)/$(TOP) $(NETLIST_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
+	  tests/scan_shift_tb.sv $$(cat $(OWN_DIR)/$(TOP)/scan_args.txt) > $(OWN_DIR)/$(TOP)/scan_shift.log 2>&1; \
+	  status=$$?; $(call scan_show,$(OWN_DIR)/$(TOP)/scan_shift.log,$$status); \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(OWN_DIR)/$(TOP)/scan_shift.log
 
 # Reset from an all-unknown start, on the RTL and on the netlists

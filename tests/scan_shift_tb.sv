@@ -1,4 +1,4 @@
-// Scan shift through every chain of a netlist: dsu_tile, or vaquita_dsu with SCAN_TOP
+// Scan shift and chain order of a netlist: dsu_tile, or vaquita_dsu with SCAN_TOP
 module scan_shift_tb;
 
   timeunit 1ns;
@@ -76,6 +76,9 @@ module scan_shift_tb;
   );
 `endif
 
+  // held_bit, one probe a chain flop, from scripts/scan_shift_args.tcl -probes
+  `include "scan_order.svh"
+
   // Each chain gets a walking one, then 0101..., then a word of its own, so a
   // chain that arrives on another's output shows up even at equal lengths.
   function automatic logic pattern_bit(int chain, int index);
@@ -96,6 +99,64 @@ module scan_shift_tb;
   int longest;
   int chain_count;
   int failed;
+
+  // The order test feeds each chain its own stretch of one maximal-length
+  // sequence (x^17 + x^14 + 1) and reads every flop on the 18 cycles after
+  // the longest chain is full. A run of 18 bits never recurs within the
+  // period and is never the complement of another run, so a flop that sits
+  // on another chain or position, or behind other inversions, reads wrong.
+  // At the top a position counts flops from scan_in through the tiles.
+  localparam int SEQUENCE_LENGTH = 131071;
+  localparam int ORDER_CYCLES = 18;
+
+  logic sequence_bit [SEQUENCE_LENGTH];
+  logic [ORDER_CYCLES-1:0] held [ORDER_FLOPS];
+  int run_start [int];
+
+  function automatic logic [ORDER_CYCLES-1:0] sequence_run(int start);
+    logic [ORDER_CYCLES-1:0] run;
+    for (int cycle = 0; cycle < ORDER_CYCLES; cycle++) begin
+      run[cycle] = sequence_bit[(start + cycle) % SEQUENCE_LENGTH];
+    end
+    return run;
+  endfunction
+
+  // Start of the run that position lands on, counted along the sequence
+  function automatic int order_start(int chain, int position);
+    return chain * longest + longest - 1 - position;
+  endfunction
+
+  // The chain position whose bits the probe at index read. The run was
+  // taken back through that probe's inversions (ORDER_FLIP), so it is
+  // compared with the other position's run in its own polarity.
+  function automatic string held_where(int index);
+    logic [ORDER_CYCLES-1:0] run;
+    logic [ORDER_CYCLES-1:0] complement;
+    logic flipped;
+    int start;
+    run = held[index];
+    complement = ~run;
+    if ($isunknown(run)) begin
+      return "unknown bits";
+    end else if (run_start.exists(run)) begin
+      start = run_start[run];
+      flipped = 1'b0;
+    end else if (run_start.exists(complement)) begin
+      start = run_start[complement];
+      flipped = 1'b1;
+    end else begin
+      return "no chain position's bits";
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int position;
+      position = chain * longest + longest - 1 - start;
+      if (position >= 0 && position < length[chain]) begin
+        flipped ^= ORDER_FLIP[index] ^ ORDER_FLIP[ORDER_FIRST[chain] + position];
+        return $sformatf("the bits of chain %0d position %0d%s", chain, position, flipped ? ", inverted" : "");
+      end
+    end
+    return "no chain position's bits";
+  endfunction
 
   initial begin
     if (!$value$plusargs("chains=%d", chain_count)) begin
@@ -124,6 +185,21 @@ module scan_shift_tb;
       end
     end
 
+    // probes from the same chain file
+    if ($size(ORDER_FIRST) != CHAINS + 1) begin
+      $fatal(1, "scan_shift_tb: the probes hold %0d chains, the netlist %0d", $size(ORDER_FIRST) - 1, CHAINS);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (ORDER_FIRST[chain + 1] - ORDER_FIRST[chain] != length[chain]) begin
+        $fatal(1, "scan_shift_tb: chain %0d has %0d probes and %0d flops",
+               chain, ORDER_FIRST[chain + 1] - ORDER_FIRST[chain], length[chain]);
+      end
+    end
+    if (CHAINS * longest > SEQUENCE_LENGTH) begin
+      $fatal(1, "scan_shift_tb: %0d chains of %0d flops need more than %0d sequence bits",
+             CHAINS, longest, SEQUENCE_LENGTH);
+    end
+
     // Bit j enters before edge j and is at the output after edge j + length - 1.
     for (int cycle = 0; cycle < longest + PATTERN_BITS; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -145,6 +221,27 @@ module scan_shift_tb;
       end
     end
 
+    // Order: load every chain, then read all flops on each further cycle
+    for (int index = 0; index < SEQUENCE_LENGTH; index++) begin
+      sequence_bit[index] = index < 17 ? 1'b1 : sequence_bit[index - 3] ^ sequence_bit[index - 17];
+    end
+    for (int start = 0; start < SEQUENCE_LENGTH; start++) begin
+      run_start[sequence_run(start)] = start;
+    end
+
+    for (int cycle = 0; cycle < longest + ORDER_CYCLES - 1; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = sequence_bit[(chain * longest + cycle) % SEQUENCE_LENGTH];
+      end
+      @(posedge clk);
+      @(negedge clk);
+      if (cycle >= longest - 1) begin
+        for (int index = 0; index < ORDER_FLOPS; index++) begin
+          held[index][cycle - longest + 1] = held_bit[index];
+        end
+      end
+    end
+
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (wrong[chain] == 0) begin
@@ -156,8 +253,31 @@ module scan_shift_tb;
                  chain, length[chain], wrong[chain], PATTERN_BITS, first_wrong[chain]);
       end
     end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int misplaced;
+      misplaced = 0;
+      for (int position = 0; position < length[chain]; position++) begin
+        int index;
+        index = ORDER_FIRST[chain] + position;
+        if (held[index] !== sequence_run(order_start(chain, position))) begin
+          if (misplaced < 10) begin
+            $display("scan order chain %0d position %0d  FAIL  %s holds %s",
+                     chain, position, ORDER_NAME[index], held_where(index));
+          end
+          misplaced++;
+        end
+      end
+      if (misplaced == 0) begin
+        $display("scan order chain %0d  PASS  %0d flops hold their positions' bits", chain, length[chain]);
+      end else begin
+        failed++;
+        $display("scan order chain %0d  FAIL  %0d of %0d flops hold other bits", chain, misplaced, length[chain]);
+      end
+    end
+
     if (failed > 0) begin
-      $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+      $error("SCAN FAIL: %0d of %0d chain tests", failed, 2 * CHAINS);
     end else begin
       $display("SCAN PASS");
     end
