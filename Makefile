@@ -155,13 +155,25 @@ $(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/finish/$(TI
 
 abstract-tile: $(TILE_VIEWS)
 
-# Hand-off views of the tile
+# Hand-off views of the tile. The mode SDCs keep their paths from the root
+# (constraints/), as sign-off reads them. The views are then read back, from
+# the paths below unless make is given others.
 HANDOFF := $(OUT)/handoff/$(TILE)
+HANDOFF_TILE_LEF ?= $(HANDOFF)/$(TILE).lef
+HANDOFF_TILE_LIBS ?= $(addprefix $(HANDOFF)/$(TILE),_ss.lib _tt.lib _ff.lib)
+HANDOFF_TILE_NETLIST ?= $(HANDOFF)/$(TILE).v
 handoff-tile: $(TILE_VIEWS) $(OUT)/$(TILE)/finish/$(TILE).odb $(OUT)/$(TILE)/finish/scan_chains.txt
 	@mkdir -p $(HANDOFF)
 	@cp $(TILE_VIEWS) $(HANDOFF)/
 	@cp $(addprefix $(OUT)/$(TILE)/finish/$(TILE),.gds .v .spef .sdc) $(HANDOFF)/
 	@cp $(OUT)/$(TILE)/finish/scan_chains.txt $(HANDOFF)/$(TILE)_scan_chains.txt
+	@python3 scripts/handoff_sdc.py signoff/$(TILE).toml $(HANDOFF)
+	@LEVEL=$(TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(HANDOFF_TILE_LEF) LIB_FILES="$(HANDOFF_TILE_LIBS)" \
+	  NETLIST=$(HANDOFF_TILE_NETLIST) timeout 600 $(PNR_RUN) scripts/check_views.tcl \
+	  > $(OUT)/$(TILE)/abstract/check_views.log 2>&1; \
+	  status=$$?; \
+	  grep '^check_views' $(OUT)/$(TILE)/abstract/check_views.log || tail -5 $(OUT)/$(TILE)/abstract/check_views.log; \
+	  [ $$status -eq 0 ] && grep -q '^check_views $(TILE) PASS' $(OUT)/$(TILE)/abstract/check_views.log
 	@echo "hand-off of $(TILE): $(HANDOFF)"; ls $(HANDOFF)
 .PHONY: handoff-tile
 
@@ -230,12 +242,43 @@ $(eval $(call stage_rules,$(TOP),top,finish,route,$(OUT)/$(TOP)/route/$(TOP).odb
 $(eval $(call picture_rules,$(TOP),finish,$(SRAM_LEF) $(OUT)/$(TILE)/abstract/$(TILE).lef,2400))
 finish-top: $(OUT)/$(TOP)/finish/$(TOP).png
 
-# Hand-off views of the top
+# Top views for chip integration, from the finished top: LEF, and Liberty at
+# each corner in a session of its own
+TOP_VIEWS := $(addprefix $(OUT)/$(TOP)/abstract/$(TOP),.lef _ss.lib _tt.lib _ff.lib)
+
+$(OUT)/$(TOP)/abstract/inputs.sha: $(OUT)/$(TOP)/finish/inputs.sha FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl flow/top/abstract.tcl constraints/$(TOP).sdc constraints/$(TOP).views.sdc
+
+$(TOP_VIEWS) &: $(OUT)/$(TOP)/abstract/inputs.sha | $(OUT)/$(TOP)/finish/$(TOP).odb
+	@echo "views of $(TOP): $(OUT)/$(TOP)/abstract/"
+	@for corner in slow typical fast; do \
+	  LEVEL=$(TOP) STAGE=abstract STAGE_DIR=$(OUT)/$(TOP)/abstract INPUT_DB=$(OUT)/$(TOP)/finish/$(TOP).odb \
+	    INPUT_SPEF=$(OUT)/$(TOP)/finish/$(TOP).spef \
+	    SDC_FILE=$(ROOT)/constraints/$(TOP).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
+	    HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) CORNER=$$corner $(TOP_STAGE_ENV) \
+	    $(PNR_RUN) flow/top/abstract.tcl > $(OUT)/$(TOP)/abstract/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(OUT)/$(TOP)/abstract/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Hand-off views of the top, with the mode SDCs and the read-back as for the
+# tile
 HANDOFF_TOP := $(OUT)/handoff/$(TOP)
-handoff-top: $(OUT)/$(TOP)/finish/$(TOP).odb
+HANDOFF_TOP_LEF ?= $(HANDOFF_TOP)/$(TOP).lef
+HANDOFF_TOP_LIBS ?= $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _tt.lib _ff.lib)
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP)/$(TOP).v
+handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb
 	@mkdir -p $(HANDOFF_TOP)
+	@cp $(TOP_VIEWS) $(HANDOFF_TOP)/
 	@cp $(addprefix $(OUT)/$(TOP)/finish/$(TOP),.gds .def .v .spef .sdc) $(HANDOFF_TOP)/
 	@cp $(OUT)/$(TOP)/finish/scan_chains.txt $(HANDOFF_TOP)/$(TOP)_scan_chains.txt
+	@python3 scripts/handoff_sdc.py signoff/$(TOP).toml $(HANDOFF_TOP)
+	@LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(HANDOFF_TOP_LEF) LIB_FILES="$(HANDOFF_TOP_LIBS)" \
+	  NETLIST=$(HANDOFF_TOP_NETLIST) MACRO_LEFS="$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" \
+	  timeout 600 $(PNR_RUN) scripts/check_views.tcl > $(OUT)/$(TOP)/abstract/check_views.log 2>&1; \
+	  status=$$?; \
+	  grep '^check_views' $(OUT)/$(TOP)/abstract/check_views.log || tail -5 $(OUT)/$(TOP)/abstract/check_views.log; \
+	  [ $$status -eq 0 ] && grep -q '^check_views $(TOP) PASS' $(OUT)/$(TOP)/abstract/check_views.log
 	@echo "hand-off of $(TOP): $(HANDOFF_TOP)"; ls $(HANDOFF_TOP)
 .PHONY: finish-top handoff-top
 
