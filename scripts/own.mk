@@ -150,7 +150,7 @@ check-flat-timing:
 
 # Every own check; each runs even when an earlier one fails
 OWN_CHECKS ?= check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions check-scan-tile \
-  check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing
+  check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing reorder-proof
 
 own-checks:
 	@failed=""; \

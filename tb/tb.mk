@@ -1,6 +1,6 @@
 # Top-level testbench: `make bench` builds it with Verilator and runs every run.
 
-TB_BUILD_DIR ?= build/tb
+TB_BUILD_DIR ?= $(or $(BUILD),build)/tb
 TB_PERIOD_NS ?= 1.111
 TB_JOBS ?= 4
 
@@ -10,7 +10,12 @@ TB_SOURCES = rtl/dsu_pkg.sv \
   $(sort $(wildcard tb/models/*.sv)) \
   model/dsu_ref_pkg.sv \
   tb/dsu_tb_pkg.sv \
-  tb/dsu_tb.sv
+  tb/dsu_tb.sv \
+  $(TB_RTL_CHECKS)
+
+# Checks bound into RTL modules. They stay out of the sign-off bench, which
+# must not reach inside the design, so only these RTL runs have them.
+TB_RTL_CHECKS = tests/reorder_queue_check.sv
 
 # one entry a run, as the sign-off configuration lists them
 TB_RUNS = \
@@ -59,3 +64,18 @@ bench: $(TB_BUILD_DIR)/obj/Vdsu_tb
 	  printf '%-32s %-5s %6.2f s  %s\n' "$$name" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
+
+# Output queue bound of the reorder buffer, by k-induction, with covers that
+# the queue fills. REORDER_RTL may name a changed copy to see the proof fail.
+REORDER_RTL ?= rtl/dsu_reorder.sv
+REORDER_PROOF_DIR ?= $(TB_BUILD_DIR)/proof
+
+.PHONY: reorder-proof
+reorder-proof:
+	@mkdir -p $(REORDER_PROOF_DIR)
+	@REORDER_RTL=$(abspath $(REORDER_RTL)) sby -f --prefix $(REORDER_PROOF_DIR)/reorder_queue \
+	  tests/reorder_queue.sby prove cover > $(REORDER_PROOF_DIR)/sby.log 2>&1; \
+	status=$$?; \
+	grep -E 'summary: (successful|engine_0 .* returned|  (failed|reached))|DONE' $(REORDER_PROOF_DIR)/sby.log; \
+	[ $$status -eq 0 ] || tail -3 $(REORDER_PROOF_DIR)/sby.log; \
+	exit $$status
