@@ -190,3 +190,155 @@ sign-off design and bench           pass                pass, bench files unchan
 Not done: the coverage check still counts the branch as unreached, since no
 exclusion was added for it. The proof does not cover the top's netlists,
 where the bound rests on equivalence with the RTL.
+
+Surviving mutants of the tile
+-----------------------------
+
+The tile's mutant check (``signoff/dsu_tile.toml``, in the clean sign-off run
+of ``106d512``) caught 27 of 30 and 16 of 20, and left seven survivors.
+The mutated netlist of that run (``mutants/mutated.v``) shows which bit each
+one changes, which the printed line leaves open for code in loops:
+mutant 1 forces only ``allocate[0]``, and mutant 25 forces only the level-1
+group propagate of bits 31:30 where it enters the level-2 generate of bits
+31:28.
+
+Each mutant was applied by hand to a copy of the RTL and compared with the
+real RTL on a tile-level stimulus that prints every cycle with ``ret_valid``
+at 1. The stimulus follows the top's rules: eight credits, each given back
+three edges after the return handshake, no issue in the first nine cycles
+after reset, resets of three to six cycles, and random ``ret_ready``. Runs
+used 50,000 to 200,000 cycles and several seeds. Survivor 25 now has a test.
+Survivor 1 changes port timing only. For the other five, the argument below
+finds no port output that they can change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - mutant
+     - place and change
+     - why no port can see it, or the test
+   * - 25
+     - ``dsu_rounder.sv:32``, the group propagate of bits 31:30 stuck at 0
+       where it enters the generate of bits 31:28 in ``carry_out``
+     - Visible. The carry into bit 30 is lost when it comes from bits 29:28
+       and not from below, so a small positive final residual reads as
+       negative and the rounder takes QM. A binary64 quotient just above a
+       representable value gives such a residual. For 1.0 / (1 + 1462 ulp)
+       (``b = 0x3FF00000000005B6``) the exact quotient lies 9.5e-10 ulp above
+       ``0x3FEFFFFFFFFFF494``. The real RTL returns ``...494`` in RTZ and RDN
+       and ``...495`` in RUP, all with NX, and the mutant returns ``...493``
+       and ``...494``. RNE and RMM hide it because QM plus its guard bits
+       rounds back up. Test: five literal cases in
+       ``tests/cases/directed.hex`` (``tile_mutant25_directed.diff``).
+   * - 1
+     - ``dsu_tile_ctrl.sv:101``, ``allocate[0] = issue_valid`` (compare
+       stuck at 1 for entry 0 only)
+     - Visible as latency only. Every issue also allocates entry 0. Two things
+       follow. The age matrix makes entry 0 younger than every entry except the
+       one being issued, and ``allocated[0]`` is left set after entry 0
+       returns. That leaked flag is harmless. Entry 0 is then taken only as the
+       fallback ``next_entry`` when entries 1 to 7 are all held, and the credit
+       count means that it then holds no element. The wrong age changes which
+       of two done entries is returned first. Entry assignment and dispatch
+       use ``rank`` and do not change. On six seeds of 500 elements each,
+       every element came back with the same value, flags, core and slot,
+       and only the order of returns changed. The top writes each result
+       into its slot, so values and per-core order at the ports do not
+       change. Only the cycle in which a result is offered can move, in
+       cycles where a tile has two done entries and the top holds
+       ``ret_ready`` low. The interface leaves that free ("None of them is
+       visible at the ports except as latency"), and no latency bound covers
+       those cycles. Only a cycle-exact check of the tile's return order
+       could catch this mutant, and doc/ does not specify that order.
+   * - 104
+     - ``dsu_prenorm.sv:101``, ``stage_valid`` never reset
+       (``stage_valid <= in_valid`` in every cycle)
+     - The mutant and the RTL differ only when ``issue_valid_q`` is 1 in a
+       cycle where ``reset_n`` is 0. ``issue_valid_q`` is reset at the first
+       edge of the tile's reset and so reaches this only through an issue in
+       the first cycle in which the tile's ``rst_n`` port is 0. The
+       scheduler's ``issue_valid`` register is reset by ``core_rst_n`` one
+       edge before ``tile_rst_n`` falls, so that issue never happens. If it
+       did, the extra ``stage_valid`` would fall in the second cycle of the
+       tile's reset. ``rst_n`` must be low for at least three cycles
+       (doc/interface.rst, Resets), so at the next edge every control
+       register is reset again. Its only other effect is an operand-file
+       write, which is overwritten before any read. Random mid-traffic resets
+       gave identical outputs, also with one-cycle tile resets.
+   * - 109
+     - ``dsu_engine.sv:102``, engine 1's staging gate always enabled
+     - The staging register of engine 1 is loaded in every cycle. This
+       matters only in the one cycle in which engine 1's result waits for
+       engine 0's (both finish at one edge). The rounder then takes one more
+       recurrence step with ``step`` at 0, so no digit is placed. For a digit
+       q' > 0, Q' = QM' = Q. For q' < 0, Q' = QM' = QM. For q' = 0, the
+       residual is 4w, with the sign and zero of w. Selection picks q' > 0
+       only for w > 0 and q' < 0 only for w < 0, so the rounder takes the
+       same significand as from the real staging value. The residual becomes
+       zero only if it already was, because an exact quotient or root has at
+       most p significant bits and Q holds more. Measured: engine 1 waited
+       252 to 309 times in each 100,000-cycle run, and the outputs were
+       identical.
+   * - 92
+     - ``dsu_engine.sv:54``, engine 2's ``!result_ready`` stuck at 1 in the
+       stall
+     - The mutated stall is ``last_step & result_valid``. The argument for
+       mutant 4 of the top's draw applies. Engine 2's result waits at most
+       two cycles (one for each higher engine), and its next last step comes
+       at least 8 cycles after its finish, so ``result_valid`` is always 0 at
+       ``last_step``. In four 100,000-cycle runs, engine 2 never reached a
+       last step with a result held.
+   * - 15, 91
+     - ``dsu_engine.sv:95``, ``!rst_n`` stuck at 0 in the iteration gate's
+       enable, of engines 0 and 2
+     - This is the same place as mutant 99 of the top's draw, and its
+       argument does not depend on the engine. The iteration registers have no
+       reset, and all five are written by ``load`` before every element.
+       ``finish`` needs ``busy``, which only a load after reset sets. During
+       reset the real gate only clocks values that are never read, because
+       ``waiting_count`` is 0 and no load can happen. Identical outputs in
+       every run.
+
+Prototype runs
+~~~~~~~~~~~~~~
+
+Everything ran in a copy of the repository under
+``/var/cache/vaquita/tile_mutants``, with ``BUILD`` inside that copy. The copy
+``repo_m25`` has the mutated ``dsu_rounder.sv``. Both have the new directed
+cases.
+
+::
+
+  $ make bench BUILD=.../repo/build                    (real RTL)
+  test=directed                    pass    1.32 s
+  test=random,seed=1               pass    1.65 s
+  ... all nine runs pass, FIGURE b64_latency_cycles 42, b64_results_per_cycle 1.655
+
+  $ make bench BUILD=.../repo_m25/build                (mutant 25)
+  test=directed                    FAIL    0.20 s
+  test=random,seed=1               pass    1.46 s
+  ... the other eight runs pass, as in the sign-off run
+  ERROR at 634.826 ns: core 2: result tag 0eb flags 01 value 3feffffffffff493,
+    expected tag 0eb flags 01 value 3feffffffffff494 for op 0 fmt 1 rm 1
+    a 3ff0000000000000 b 3ff00000000005b6 tag 0eb
+
+Tile-level comparison (``diff/run.sh``, first differing line or "same"):
+
+==========  ===============================================  =============================
+mutant      runs                                             result
+==========  ===============================================  =============================
+1           3 x 50,000 cycles, 6 x 500 elements              order of returns differs,
+                                                             values per element identical
+25          random and exact-quotient traffic, 9 runs        same
+25          1.0 / (1 + k ulp) and its inverse, k 512..8192   differs (value one ulp low)
+104         6 runs, resets of 3 to 6 cycles and of 1 cycle   same
+109, 92     5 runs each                                      same
+15, 91      5 runs each                                      same
+==========  ===============================================  =============================
+
+The five directed cases went into ``tests/cases/directed.hex``, and the next
+sign-off run shows the tile's draw with them. The arguments for 104, 109, 92, 15 and 91 are reasoning backed by
+random simulation, not a proof. For 1, no top-level trace was taken to show
+the moved cycle at a result port. The claim that it moves rests on the tile
+traces and the top's return path.
