@@ -1,83 +1,539 @@
-Integration notes
-=================
+Vaquita-DSU integration notes
+=============================
 
-Vaquita-DSU is placed in each cluster between its two core pairs, with cores 0
-and 1 abutting its north edge and cores 2 and 3 its south edge. This page is
-for the cluster's integrators. Ports and registers are in ``interface.rst``.
+Vaquita-DSU is a hard block placed once in each cluster, between the two core
+pairs. Cores 0 and 1 abut its north edge and cores 2 and 3 its south edge, and
+the register port, both clocks, the resets and scan enter on its west edge.
+Inside, twelve copies of the hardened tile ``dsu_tile`` stand in two rows of
+six, and the top's own logic and the four reorder SRAMs fill a column in the
+middle. What the cores and software see at the ports and in the registers is
+specified in *Vaquita-DSU interface* (``interface.rst``), and how the block is
+built in *Vaquita-DSU specification* (``spec.rst``).
 
-Outline and pins
-----------------
+Each figure below names the run that made it, as listed in
+``runs/README.rst``. Most come from "clean sign-off 2", the ``make signoff``
+from a fresh clone of commit ``170879d`` that signed release 1.0 off, in which
+both levels ended ``SIGNOFF PASS`` (``runs/2026-12-21-clean-signoff.rst``).
+Its layouts are byte-identical to those of the earlier runs tile sign-off 4
+and top sign-off 4. Coordinates are in um from the block's south-west
+corner.
 
-The block is 639.36 x 159.84 um. Its height is the gap between the core pairs.
+Outline
+-------
 
-============================  ===========  ===============================================
-Pins                          Edge         Place
-============================  ===========  ===============================================
-``req0_*``, ``res0_*``        north        within 120 um centred at x = 159.84 um (W/4)
-``req1_*``, ``res1_*``        north        within 120 um centred at x = 479.52 um (3W/4)
-``req2_*``, ``res2_*``        south        within 120 um centred at x = 159.84 um
-``req3_*``, ``res3_*``        south        within 120 um centred at x = 479.52 um
-``cfg_*``, clocks, resets,    west         in the row channel, at mid-height
-``scan_*``
-============================  ===========  ===============================================
+The block is 639.36 x 159.84 um, exactly 4:1. Its height is two tile heights
+and the row channel between them, and the cluster takes the gap between its
+core pairs from it.
 
-Core ports are on M7. The block routes signals on M1 to M7, so the cluster may
-route over it on M8 and M9 only where the block's power straps leave room.
+============================  ================  ==================================
+Item                          Size (um)         Place (um)
+============================  ================  ==================================
+block                         639.36 x 159.84
+tile ``dsu_tile``, 12 copies  79.488 x 75.6     north row y = 84.24 to 159.84,
+                                                south row y = 0.024 to 75.624
+column                        131.328 x 159.84  x = 254.016 to 385.344
+reorder SRAM, 4 copies        8.36 x 33.6       corners of the column, core 0
+                                                north-west, 1 north-east,
+                                                2 south-west, 3 south-east
+channels                      5.184 wide        beside each tile and the column
+row channel                   8.616 high        y = 75.624 to 84.24, the widest
+                                                channel
+============================  ================  ==================================
 
-Clocks and timing budgets
--------------------------
+Tiles 0 to 2 (north) and 6 to 8 (south) stand west of the column at
+x = 0.018, 84.690 and 169.362, and tiles 3 to 5 and 9 to 11 east of it at
+x = 390.528, 475.200 and 559.872. The west tiles are mirrored so that every
+tile's bus pins face the column. The places are those of the top's floorplan
+report (``reports/floorplan.rpt`` of the ``floorplan`` stage) for top sign-off
+4, and the channel width that of the floorplan check of its finished layout.
 
-``clk`` is the cores' clock at 900 MHz and ``cfg_clk`` the register clock at
-250 MHz. The two are asynchronous, and the block synchronizes everything that
-crosses between them. Every core port is registered inside the block, and its
-budget counts from the mean clock arrival at the block's port registers:
+The tile has separate hand-off views. Its core is 78.408 x 73.44 um. Its bus
+pins are on M4 along the edge that faces the column, its clock, reset and scan
+pins on M3 along the edge that faces the row channel, and its supply pins are
+its M5 straps. It uses M1 to M5.
 
-=======================================  =========================================
-Ports                                    Budget
-=======================================  =========================================
-``req<n>_valid``, ``req<n>_data``,       500 ps input delay
-``res<n>_ready``
-``req<n>_ready``, ``res<n>_valid``,      500 ps output delay
-``res<n>_data``
-``cfg_*`` inputs and outputs             1.8 ns against ``cfg_clk``
-resets, ``scan_en``, ``scan_in``,        40% of the clock period
-``scan_out``
-=======================================  =========================================
+Pins
+----
 
-The cluster's clock tree should deliver ``clk`` to the cores' port registers
-at the block's mean arrival, which the block's timing report gives.
+Each core's ports are spread over a window of 120 um centred at a quarter
+point of the north or south edge, on M7. Everything else enters the west edge
+inside the row channel, on M4 and M6. The positions below are those of the
+finished layout of clean sign-off 2, and the top's LEF gives every pin exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 16 8 20 19
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Window (um)
+     - Pins placed (um)
+   * - ``req0_*``, ``res0_*``
+     - 230
+     - north, y = 159.84
+     - M7
+     - x = 99.84 to 219.84
+     - x = 100.048 to 219.600
+   * - ``req1_*``, ``res1_*``
+     - 230
+     - north, y = 159.84
+     - M7
+     - x = 419.52 to 539.52
+     - x = 419.728 to 539.280
+   * - ``req2_*``, ``res2_*``
+     - 230
+     - south, y = 0
+     - M7
+     - x = 99.84 to 219.84
+     - x = 100.048 to 219.600
+   * - ``req3_*``, ``res3_*``
+     - 230
+     - south, y = 0
+     - M7
+     - x = 419.52 to 539.52
+     - x = 419.728 to 539.280
+   * - ``cfg_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 90
+     - west, x = 0
+     - M4, M6
+     - y = 75.624 to 84.24
+     - y = 75.664 to 84.240
+   * - ``VDD``, ``VSS``
+     -
+     - top face
+     - M9
+     - whole block
+     - see Power
+
+Within a window the pins run from west to east in name order:
+``req<n>_data[0]`` to ``[145]``, ``req<n>_ready``, ``req<n>_valid``,
+``res<n>_data[0]`` to ``[79]``, ``res<n>_ready`` and ``res<n>_valid``. They
+sit on the M7 tracks that the block's M7 straps leave free, so their spacing
+is not quite even. Cores 2 and 3 mirror cores 0 and 1 at the same x. On the
+west edge ``clk`` is on M6 at y = 80.272 and ``cfg_clk`` on M4 at y = 80.172.
+
+Layers over the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block uses all layers from M1 to M7 over its whole outline, for cells,
+signals (M2 to M7 at the top, M2 to M5 inside the tiles) and its power grid.
+M8 and M9 carry its power straps and no signals. ``flow/top/pdn.tcl`` draws
+them from the power grid settings in ``flow/top/settings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 52 28
+
+   * - Layer
+     - Direction
+     - Straps
+     - Room between them
+   * - M8
+     - horizontal
+     - 1.6 um wide, VSS and VDD in turn with centres every 2.7 um (a pair
+       every 5.4 um, the first VSS centre at y = 4.0), across the whole width
+     - 1.1 um, less than the 1.0 um that the kit asks on each side of metal
+       this wide, so no wire fits
+   * - M9
+     - vertical
+     - 2.0 um wide (the easternmost 1.86 um), centres every 6.25 um from
+       x = 6.25, four of VDD and then four of VSS, across the whole height.
+       Each VDD bump column (x = 25 + 50k) stands over the second strap of
+       a VDD group. 52 straps of VDD and 50 of VSS. They are the supply
+       pins.
+     - 4.25 um
+
+The top's LEF blocks M1 to M7 over the whole outline. On M8 it blocks only the
+58 straps, and on V7 and V8 only the via arrays of the grid, one rectangle an
+array. M9 carries no blockage, and its straps are the ``VDD`` and ``VSS``
+pins, so the chip may route on M9 in the 4.25 um between them. M8 leaves no
+room for a wire (see the table), so the chip's wires over the block stay on
+M9. The bumps land on the M9 straps from above. We have not checked any
+wiring of the chip over the block.
+
+Clocks
+------
+
+``clk`` (1.111 ns, 900 MHz) runs everything but the register port, and
+``cfg_clk`` (4.0 ns, 250 MHz) runs the register port and its registers. The
+two are asynchronous, and all crossings between them lie inside the block,
+behind two-stage synchronizers, so the chip's timing should treat them as
+asynchronous. In the shift mode both run at 10 ns.
+
+``clk`` enters on the west edge and runs along the row channel to the column.
+From there balanced branches reach the column's registers and the twelve tile
+clock pins. A tile's pin is reached earlier by the tile's own insertion delay,
+so that the registers at both ends of a tile bus are clocked together.
+``cfg_clk`` has a separate small tree in the column.
+
+The port budgets below count from the mean clock arrival at the block's
+registers. The cluster's clock tree should therefore treat the ``clk`` pin as
+a sink with that mean as its insertion delay, as the top does with its tiles,
+so that the cores' port registers are clocked with the block's.
+
+Sign-off's clock check (clean sign-off 2) measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Clock
+     - Mean insertion delay to the registers, SS / TT / FF (ps)
+     - Skew of the port registers to that mean, worst corner (ps)
+   * - ``clk``
+     - 449.2 / 339.9 / 278.9
+     - 8.4 at SS, 2,179 registers (limit 55.6)
+   * - ``cfg_clk``
+     - 191.2 / 150.1 / 126.7
+     - 1.4 at SS, 66 registers (limit 200)
+
+The worst clock slew at TT is 27.8 ps (limit 60 ps), at a register of the
+return arbiter.
+
+The flow's reports of the same layout, with extracted wires, give the
+parts of the tree. The first three rows come from ``reports/clock_tiles.rpt``
+and ``reports/clock.rpt`` of the top's ``finish`` stage, and the tile rows
+from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean sign-off 2):
+
+================================================  ==============  ==============
+Figure (ps)                                       Slow corner     Fast corner
+================================================  ==============  ==============
+mean ``clk`` arrival at the column's registers    444.4           274.4
+``clk`` at the twelve tile clock pins             253.9 to 265.4  144.6 to 151.8
+``cfg_clk`` at its registers                      169.1 to 198.8  110.2 to 130.1
+inside a tile, clock pin to registers             165.5 to 216.1  98.3 to 127.5
+skew between a tile's registers                   50.5            29.2
+================================================  ==============  ==============
+
+The ``clk`` skew that the top's ``clock.rpt`` prints (278.6 ps at the slow
+corner) runs from a tile's clock pin, which is early on purpose, to an SRAM's
+read clock pin, so it is not a skew between registers.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` may be driven asynchronously. Each is synchronized
-in its own domain, in assertion and in release, and must be held low for at
-least three cycles of its clock. Either may be pulsed alone while the other
-domain runs, with the outcomes given in ``interface.rst``.
+``rst_n`` resets the core domain and ``cfg_rst_n`` the register domain. Both
+are active low and may be driven asynchronously. Each passes through a
+two-stage synchronizer of plain flops, in assertion and in release, and takes
+effect at the second rising edge of its clock after the pin changes. Each
+must be held low for at least three cycles of its clock. The handshake
+outputs of a domain are 0 from that edge on and while the domain is in reset,
+so no port takes a transfer while the logic behind it is in reset. The
+interface document gives the rules in full (*Vaquita-DSU interface*, section
+Resets). In short:
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
 
-The block has five scan chains. Chains 0 to 3 run on ``clk`` and chain 4 on
-``cfg_clk``. ``scan_en`` must be 0 in functional mode, and both clocks run at
-10 ns in shift. Scan flops in ASAP7 have an inverting output, so a chain may
-invert the data that it shifts. The chain lengths and inversions are written
-by the flow with each layout.
+   * - Reset
+     - What it does alone
+     - First access after it
+   * - ``rst_n``
+     - Discards every element in flight, from the skid buffers to the output
+       queues, including those taken in the two cycles before it took effect.
+       ``req<n>_ready`` and ``res<n>_valid`` are 0. The register domain keeps
+       running, and the core domain's copy of the settings is reset.
+     - ``req<n>_ready`` rises once the core domain has loaded the current
+       settings (or the reset values, if ``cfg_rst_n`` is also low) and at
+       least eight cycles have passed. A request in the first cycle that
+       ``req<n>_ready`` is 1 is taken normally. ``STATUS`` bit 0 shows when
+       the ports are open.
+   * - ``cfg_rst_n``
+     - Returns the registers to their reset values, and ``cfg_ack`` stays 0.
+       The core domain keeps running with the settings it holds until the
+       reset values cross after release.
+     - An access in the first cycle after release is taken normally.
+
+Port budgets
+------------
+
+The budgets are maximum delays outside the block, counted from the mean clock
+arrival at the block's registers (``at_mean_arrival`` in
+``constraints/vaquita_dsu.sdc``). The minimum delay is 0 on all ports, so the
+hold checks assume that an input changes no earlier than the clock edge at the
+block's registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+load 10 fF in all analyses. Sign-off checks the same budgets from
+``signoff/vaquita_dsu.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - ``func`` (input or output delay)
+     - ``shift`` (40% of 10 ns)
+   * - ``req<n>_valid``, ``req<n>_data``, ``res<n>_ready``
+     - ``clk``
+     - 500 ps
+     - 4.0 ns
+   * - ``req<n>_ready``, ``res<n>_valid``, ``res<n>_data``
+     - ``clk``
+     - 500 ps
+     - 4.0 ns
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 1.8 ns
+     - 4.0 ns
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - 1.8 ns
+     - 4.0 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 444 ps (40% of 1.111 ns)
+     - 4.0 ns
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``cfg_clk``
+     - 1.6 ns (40% of 4.0 ns)
+     - 4.0 ns
+
+The port paths meet these budgets with the slacks below. The flat figures
+time the top's netlist with the tile's netlist in all twelve instances, on the
+layout of top sign-off 2, which clean sign-off 2 passed unchanged
+(``runs/2026-12-20-flat-timing.rst``).
+
+==========================================  =========  =========  ======================
+Worst port path, ``func`` (ps)              Setup SS   Hold FF    Run
+==========================================  =========  =========  ======================
+output paths, top alone                     +93.6      +82.3      clean sign-off 2
+every port path, flat netlist               +76.0      +11.9      flat timing
+==========================================  =========  =========  ======================
+
+Handshakes
+~~~~~~~~~~
+
+The words, the register map and the full rules are in *Vaquita-DSU interface*
+(sections Request and result ports, Register port). At the cycle level:
+
+- The request and result ports are valid/ready ports. A transfer takes place
+  at each rising edge of ``clk`` at which valid and ready are both 1, and the
+  sender holds valid and the data steady until then.
+- ``req<n>_ready`` may rise and fall with no request waiting, and a core must
+  not wait for it before raising ``req<n>_valid``.
+- Each core sends at most one request and takes at most one result a cycle.
+  Its results come back in the order of its requests, and at most 128 of its
+  elements are in flight.
+- ``req<n>_ready``, ``res<n>_valid``, ``res<n>_data``, ``cfg_ack`` and
+  ``cfg_rdata`` come straight from registers.
+- One register access completes at each rising edge of ``cfg_clk`` at which
+  ``cfg_req`` and ``cfg_ack`` are both 1. The master holds ``cfg_req``,
+  ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` until then. ``cfg_ack`` lasts one
+  cycle, so back-to-back accesses take two cycles each. ``cfg_rdata`` is valid
+  with ``cfg_ack`` and 0 in other cycles.
 
 Power
 -----
 
-The block is fed on VDD and VSS from bump sites on a 50 um array for each
-rail, with the VSS array offset by 25 um from the VDD array in both
-directions. The block's M9 straps run under the bump columns (VDD at
-x = 25 + 50k um, VSS at x = 50 + 50k um). The static drop limit of 3% of the
-0.63 V supply is shared as 1.0% in the tiles and 2.0% in the top, with 4 mW
-for each reorder SRAM.
+The block has one supply, ``VDD`` and ``VSS``, whose pins are the M9 straps
+described above. Below M9 the top's grid has M8 pairs, M7 straps (denser over
+the column and the SRAMs), M6 straps that join the tiles' M5 straps, and M5,
+M2 and M1 in the column and channels. The tiles' grid ends at their M5 straps.
+
+The levels' drops add, so the static drop limit of 3% is split into 1.0% for
+the tile and 2.0% for the top. The IR analysis assumed this feed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Assumption
+     - Value
+   * - bump array
+     - 50 um pitch for each rail. VDD bumps at x = 25 + 50i, y = 25 + 50j and
+       VSS bumps at x = 50 + 50i, y = 50 + 50j, so the VSS array is offset by
+       25 um in both directions (39 VDD and 36 VSS bumps over the block)
+   * - bump pad
+     - round, 16 um across
+   * - feed of a pad
+     - nine points, on the three M9 straps of its net that it covers (at the
+       bump's x and 6.25 um either side), each at the bump's y and 4 um above
+       and below. 351 points on VDD and 324 on VSS
+   * - feed of a tile
+     - only where the top's M6 straps cross the tile's M5 straps, 105 points a
+       rail (``signoff/dsu_tile.ir_sources.toml``)
+   * - load
+     - the workload's activity at TT. Each SRAM draws the power that its
+       Liberty gives plus 4 mW for analysis, and each tile a fixed 5.2 mW in
+       the top's analysis
+
+The cluster must place the block so that the chip's bumps land at these
+positions, or the top's analysis has to be run again with the real ones. The
+bump settings are in ``flow/top/settings.tcl``, and ``make top-ir-sources``
+writes the feed points from them into
+``signoff/vaquita_dsu.ir_sources.toml``. Static drops at TT, in percent of
+0.7 V:
+
+=============  =====  ===============  ===============  =======================
+Level          Limit  VDD              VSS              Run
+=============  =====  ===============  ===============  =======================
+tile           1.0%   0.25% (1.74 mV)  0.28% (1.97 mV)  clean sign-off 2
+top            2.0%   1.18% (8.22 mV)  1.77% (12.4 mV)  clean sign-off 2
+tile plus top  3%     1.42%            2.05%            ``make check-ir-total``
+                                                        on both reports
+=============  =====  ===============  ===============  =======================
+
+The top's worst points are at SRAMs (``g_reorder[0]`` on VDD, ``g_reorder[3]``
+on VSS). The workload power at TT (the testbench's sustained binary64 run,
+``test=workload``, seed 8, 2,124 ns of activity) is:
+
+=====================================  ============  ===============
+Part                                   Power (mW)    Run
+=====================================  ============  ===============
+one tile                               5.01          clean sign-off 2
+the top's own cells                    19.4          clean sign-off 2
+four SRAMs, from their Liberty         20.0          clean sign-off 2
+SRAM allowance for analysis, 4 x 4.0   16.0          clean sign-off 2
+twelve tiles at 5.2                    62.4          clean sign-off 2
+block                                  117.8         clean sign-off 2
+=====================================  ============  ===============
+
+Without the SRAM allowance, and with the tile's measured 5.01 mW, the block
+draws about 100 mW. The activity comes from a run without cell delays, so glitch
+power is left out, and the SRAMs and tiles count only what their Liberty and
+the fixed figures state, so power and drop are estimates.
+
+Scan
+----
+
+The block has five scan chains, each on one clock. Chain k (0 to 3) of the
+top enters at ``scan_in[k]``, runs through chain k of tiles 0 to 11 in turn
+and then through a strip of the top's own ``clk`` registers, and leaves at
+``scan_out[k]``. Chain 4 holds the ``cfg_clk`` registers. The six flops of the
+reset synchronizers are on no chain. The lengths are those of the chain file
+of clean sign-off 2's layout, and the scan shift simulation passed all five
+chains on it.
+
+=======  ===========  ========================================  ======
+Chain    Clock        Flops                                     Total
+=======  ===========  ========================================  ======
+0        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
+1        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
+2        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
+3        ``clk``      12 x 993 in the tiles, 3,208 in the top   15,124
+4        ``cfg_clk``  96 in the top                             96
+=======  ===========  ========================================  ======
+
+The kit's scan flops shift through an inverting output, so a chain may invert
+what it shifts. The chain file gives each chain's order and inversion.
+
+``scan_en`` selects shift in the scan flops and forces all clock gates open.
+It must be 0 in the functional mode, and it must be set before the first shift
+edge and held through the shift. Both sign-off modes hold ``scan_en`` constant
+(0 in ``func``, 1 in ``shift``), so sign-off never times a change of it. The
+flow times it instead, against ``clk`` at 1.111 ns, arriving 444 ps after the
+ideal clock edge at the top's pin. Each tile's tree was built for ``scan_en``
+at 780 ps at the tile's pin, which leaves about 340 ps for the top's wire
+across the die (``runs/2026-12-20-scan-enable.rst``). A change of ``scan_en``
+at the functional period is therefore met in the flow but not signed off, and
+the chip should switch it with the clocks at the shift period or stopped.
 
 Hand-off views
 --------------
 
-``make`` builds the hand-off views of both levels: GDS, LEF, the tile's
-Liberty at the slow and fast corners, netlists, SPEF and SDC. The top's timing
-uses the tile's Liberty views, which are written from the routed tile, each
-corner in a session of its own.
+``make handoff-tile`` builds the tile through its finish stage and copies its
+views into ``build/handoff/dsu_tile/``, and ``make handoff-top`` does the same
+for the top into ``build/handoff/vaquita_dsu/``. Each target ends with a
+read-back step that reads the level's LEF, Liberty and netlist together and
+fails on any pin that they do not all share. Besides the views below, each
+folder holds ``LEVEL.sdc`` as the finish stage wrote it (the flow's
+constraints, with ``scan_en`` free), and the top's folder its DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 12 24
+
+   * - View
+     - Tile
+     - Top
+     - Corner
+     - Rests on
+   * - GDS
+     - ``dsu_tile.gds``
+     - ``vaquita_dsu.gds``
+     - none
+     - the finished layout. The top's is merged with the tile's GDS, and its
+       SRAMs are empty cells, because the kit's SRAM has no layout
+   * - LEF abstract
+     - ``dsu_tile.lef``
+     - ``vaquita_dsu.lef``
+     - none
+     - the finished layout. The tile's blocks M1 to M5 whole. The top's
+       blocks M1 to M7 whole, M8 and V7 to V8 under the grid's shapes only,
+       and leaves M9 open beside its supply straps
+   * - netlist
+     - ``dsu_tile.v``
+     - ``vaquita_dsu.v``
+     - none
+     - the finished layout, with scan chains stitched. The top's holds the
+       tiles and SRAMs as instances
+   * - SPEF
+     - ``dsu_tile.spef``
+     - ``vaquita_dsu.spef``
+     - all corners
+     - one extraction of the finished layout, since ASAP7 has one set of
+       extraction rules. The top's holds the top's nets only
+   * - SDC
+     - ``constraints/dsu_tile.func.sdc``, ``constraints/dsu_tile.shift.sdc``
+     - ``constraints/vaquita_dsu.func.sdc``,
+       ``constraints/vaquita_dsu.shift.sdc``
+     - by mode
+     - the sign-off modes' constraints, ``func`` at 1.111 ns and 4.0 ns,
+       ``shift`` at 10 ns. Each sources ``constraints/LEVEL.sdc`` beside it
+       and the sign-off command's helper ``/opt/signoff/sdc.tcl`` (for
+       ``at_mean_arrival``) where it is installed
+   * - scan chains
+     - ``dsu_tile_scan_chains.txt``
+     - ``vaquita_dsu_scan_chains.txt``
+     - none
+     - the chain order traced from the finished layout
+   * - Liberty
+     - ``dsu_tile_ss.lib``, ``dsu_tile_tt.lib``, ``dsu_tile_ff.lib``
+     - ``vaquita_dsu_ss.lib``, ``vaquita_dsu_tt.lib``, ``vaquita_dsu_ff.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - the finished layout and its SPEF, each corner in a separate session,
+       with the functional constraints less the port drivers
+       (``constraints/LEVEL.views.sdc``). The top's also rests on the tile's
+       Liberty of the same corner and on the kit's SRAM view, which is
+       typical only, so paths through the reorder SRAMs are estimates, as
+       its header says
+
+The clean sign-off (run "clean sign-off 2") built every view above from a
+fresh clone, and each file was byte-identical to those of the earlier build
+that tile sign-off 4 and top sign-off 4 read and to those of a new user's
+``make handoff-tile handoff-top`` in another fresh clone. No sign-off run
+reads the top's LEF or Liberty. The read-back step is their only check.
+
+Known limits and open items
+---------------------------
+
+Nothing is open in sign-off: ``make signoff`` from a clean checkout of
+``170879d`` ended ``SIGNOFF PASS`` at both levels with the release bars, and
+every own check passed (``runs/2026-12-21-clean-signoff.rst``). The limits
+that remain are these:
+
+- The reorder SRAM is the kit's ``fakeregfile_128x64``, with a typical timing
+  view only and no layout. Paths through it are estimates, and its cells in
+  the top's GDS are empty, so the SRAM's layout must come from elsewhere
+  before the GDS can be manufactured.
+- Power and IR drop are estimates (see Power), and the IR analysis rests on
+  the bump positions above.
+- The kit has no antenna rules, so sign-off's antenna check has nothing to
+  judge at either level, and the top's LEF carries no antenna figures.
+- A change of ``scan_en`` at the functional period is not signed off (see
+  Scan).
+- The flat timing did not run the TT corner, minimum pulse width, the slew,
+  capacitance and fanout limits, or crosstalk.
+- DRC is judged without the rules that stock ASAP7 blocks also break, and
+  only on the windows that the sign-off command drew (36 of the tile's 64,
+  205 of the top's 1,024).
+- The top's placement adds 16,707 repair buffers, 53% of them on the buses
+  that cross the tiles, all in the column and the channels. Repeaters at
+  planned positions might save about 5,000, an estimate that no placement
+  has tried (``runs/2026-12-21-top-repair-buffers.rst``).
+- The project's own floorplan check does not catch overlapping macros, which
+  sign-off's placement check does (``runs/2026-12-21-own-check-failures.rst``).

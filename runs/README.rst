@@ -385,6 +385,54 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``scripts/ci`` from a fresh clone with an empty build folder and HOME, coverage added to both function steps: 9 passed, 0 failed, in 41 minutes at ``SIGNOFF_CORES=4`` while the top's whole sign-off ran at ``-j 8`` beside it; again at d555786 on an otherwise idle machine with the defaults, 9 passed, 0 failed, in 26 minutes (top function 12.5 of them)
+   * - repair buffers
+     - 2026-12-21
+     - 621e479
+     - top
+     - place
+     -
+     -
+     -
+     -
+     -
+     - 16,707 repair buffers in 46,697 cells
+     - counted by net group: 53% on the buses that cross the tiles, 36% in the column (``2026-12-21-top-repair-buffers.rst``)
+   * - clean sign-off 1
+     - 2026-12-21
+     - 106d512
+     - tile and top
+     - sign-off
+     - +80.9 (tile)
+     - 0
+     - +9.2 (tile)
+     - 0
+     - 0
+     -
+     - ``make signoff`` from a fresh clone: hand-off views byte-identical to the main build, tile SIGNOFF PASS with the release bars; stopped during the top's run to add the directed cases for a tile mutant survivor (``2026-12-21-clean-signoff.rst``)
+   * - CI, limits corrected
+     - 2026-12-21
+     - 106d512
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME: 10 passed, 0 failed, in 33 minutes at ``SIGNOFF_CORES=4`` beside clean sign-off 1
+   * - clean sign-off 2
+     - 2026-12-21
+     - 170879d
+     - tile and top
+     - sign-off
+     - +56.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 6,009.3 and 102,195.3 um2 die
+     - ``make signoff`` from a fresh clone in 106 minutes: both levels SIGNOFF PASS with the release bars, every own check passes, nothing pending; signs release 1.0 off (``2026-12-21-clean-signoff.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

@@ -12,76 +12,111 @@ slow corner.
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its integration in
-[doc/integration.rst](doc/integration.rst), and the review of its plan in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/integration.rst](doc/integration.rst), the review of its plan in
+[doc/design_review.rst](doc/design_review.rst), and release 1.0 in
+[doc/release.rst](doc/release.rst).
 
-## Status
+## Release 1.0
 
-**Both levels pass sign-off.** The tile's whole sign-off run ends
-`SIGNOFF PASS` (tile sign-off 4), and so does the top's on the same tile
-(top sign-off 4). The project's own checks pass on that build. Both levels
-were rebuilt to their hand-off views from a clean clone, and every file came
-out equal to the build that passed. `make signoff` has not yet been run as one
-command from a clean checkout, only in the parts named in
-[runs/2026-12-20-top-sign-off.rst](runs/2026-12-20-top-sign-off.rst), so the
-design is not yet declared signed off.
+Release 1.0 is commit `170879d` (tag `v1.0`). It was signed off by one
+`make signoff` from a clean checkout of that commit, with `build/` linked to an empty
+folder: both levels to GDS and their hand-off views, the whole sign-off of the
+tile and then of the top, each with the release bars (`signoff run --release`,
+each with its own `--out`), and the project's own checks. Both levels ended
+`SIGNOFF PASS`, every own check passed, and nothing is open:
+[signoff/pending](signoff/pending) is empty. The run took 106 minutes
+and is recorded in
+[runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst). The
+commits after `170879d` change only documents and run records, which the
+sign-off does not read.
 
-Open items are in [signoff/pending](signoff/pending). The three rows there
-state where the locked limits differ from the specification: the tile's
-planned size (52,000 cells locked, 26,000 specified), the top's planned size
-(30,000 locked, 15,000 specified and about 24,000 after the design review),
-and the sustained-throughput goal (1.2 locked, which is the three-engine
-figure, while the specification asks 0.4 per engine, 1.6 at the four engines
-in use).
+**Both levels are signed off from a clean build.** The limits are the
+corrected ones: planned sizes of 17,200 tile cells and 30,000 top cells, whose
+ceilings are twice that, 1.6 binary64 results a cycle, and each level's die
+area held to its outline at RTL freeze.
 
-Known weaknesses of the own checks: the scan check takes each chain's length
-and inversion from the chain file, so a file that swaps two chains of equal
-length would pass (the netlist's shift is simulated in full), and the
-floorplan check does not catch overlapping macros, which sign-off's placement
-check does ([runs/2026-12-21-own-check-failures.rst](runs/2026-12-21-own-check-failures.rst)).
-Paths through the reorder SRAMs rest on the kit's typical-only SRAM view and
-are estimates.
+Sign-off's antenna check reports N/A at both levels, because the kit's
+technology LEF and cell LEFs carry no antenna rules, so there is nothing that
+it could judge. The reorder SRAM is the kit's `fakeregfile_128x64`, whose
+timing view is typical only and whose layout is empty. Paths through it, in
+sign-off and in the top's Liberty, are estimates, and its layout must be
+supplied before the GDS can be manufactured. Power and IR drop rest on the
+workload's activity without cell delays and are estimates. The other known
+limits are listed in [doc/release.rst](doc/release.rst) and
+[doc/integration.rst](doc/integration.rst).
 
 **RTL freeze.** The RTL in `rtl/` is frozen as of commit `c99cb66`, the last
 commit that changed it. Coverage is part of CI from then on. A later RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
 
-The figures below come from the runs named in
-[runs/README.rst](runs/README.rst): the tile of commit `0d6e7c4` (tile
-sign-off 4) and the top of commit `621e479` (top sign-off 4).
+Every figure below comes from the clean run of `170879d` unless its source
+names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +56.5 ps setup (SS), +9.8 ps hold (FF) | tile sign-off 4, top sign-off 4 |
-| flat timing across the hierarchy | no negative slack | +56.5 ps setup (SS), +9.2 ps hold (FF), both modes | `make check-flat-timing` on the layouts of top sign-off 4 |
+| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +56.5 ps setup (SS), +9.8 ps hold (FF) | sign-off |
+| flat timing across the hierarchy | no negative slack | +56.5 ps setup (SS), +9.2 ps hold (FF), both modes | `make check-flat-timing` |
 | binary64 latency, no contention | 44 cycles | 42 cycles | bench `+test=latency` |
-| sustained binary64 results a cycle | 0.4 x `ENGINES` = 1.6 (locked goal 1.2) | 1.655 | bench `+test=workload` |
+| sustained binary64 results a cycle | 1.6 (0.4 a cycle for each of four engines) | 1.655 | bench `+test=workload` |
 | tile utilization | 54% | 54.7% routed | `make check-floorplan-tile-final` |
 | channels between partitions | 10 um | 8.62 um | `make check-floorplan-top-final` |
 | SLVT share of cells | 32% | tile 6.0%, top 4.7% | `make check-slvt-tile check-slvt-top` |
-| static IR drop, tile | 1.0% | 0.28% (fed at the top's M6 crossings) | tile sign-off 4 |
-| static IR drop, top | 2.0% | VDD 1.18%, VSS 1.77% | top sign-off 4 |
+| static IR drop, tile | 1.0% | VDD 0.25%, VSS 0.28% | sign-off, fed at the top's M6 crossings |
+| static IR drop, top | 2.0% | VDD 1.18%, VSS 1.77% | sign-off |
 | static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.05% | `make check-ir-total` |
 | operand file share of tile cell area | 35% | 25.6% routed | `make check-opfile-area` |
 | timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
-| tile cells | 26,000 planned | 17,151 after synthesis (`ENGINES` = 4) | run "engines" |
-| top's own cells | 24,000 planned | 29,731 after synthesis | runs/cells-by-unit.rst |
-| mutants caught, all and control | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20; tile 27 of 30, 16 of 20 | top sign-off 4, tile sign-off 4 |
-| line and branch coverage | 90% | 99.75%, 99.68% | top sign-off 4 |
+| tile cells after synthesis | 34,400 (planned 17,200; estimate 26,000) | 17,151 (`ENGINES` = 4) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
+| top's own cells after synthesis | 60,000 (planned 30,000; estimate 15,000) | 29,731 | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
+| tile die area | 6,010 um2 | 6,009.3 um2 (79.488 x 75.6 um) | sign-off |
+| top die area | 102,200 um2 | 102,195.3 um2 (639.36 x 159.84 um) | sign-off |
+| mutants caught, all and control | 85%, 70% | tile 28 of 30, 16 of 20; top 27 of 30, 18 of 20 | sign-off |
+| line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.68% | sign-off |
+| DRC beyond a stock block's rules | none | none, on the windows that sign-off drew (36 of 64 in the tile, 205 of 1,024 at the top) | sign-off |
 
-The scan shift through every chain passes on the finished tile and on the
-finished top with its finished tiles, and the four-state reset simulation
-passes on the RTL and on the netlist (no control output unknown after
-reset).
+The planned sizes were corrected from the trial synthesis with `ENGINES` at
+the top of its range, as the specification's Size section explains, and the
+specification's estimates stand beside them. The scan shift and chain order
+check passes through every chain of the finished tile and of the finished top
+with its finished tiles, the four-state reset simulation passes on the RTL
+and on the netlists (no control output unknown after reset), and the output
+queue's bound of the reorder buffer is proven (`make reorder-proof`).
+
+Known weaknesses: the floorplan check does not catch overlapping macros,
+which sign-off's placement check does
+([runs/2026-12-21-own-check-failures.rst](runs/2026-12-21-own-check-failures.rst)).
+Six tile mutants (two of the general draw, four of the control draw) and five
+top mutants survive. The reasoning in
+[runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst) finds no port
+output that ten of them change, and one (`dsu_tile_ctrl.sv:101`) changes only
+which of two finished entries a tile returns first, which the interface
+leaves free. That reasoning is backed by simulation, not by proof. The
+output-queue checker runs in `make bench` and in the proof but not in the
+sign-off bench, whose design check forbids a bench that reaches inside the
+design.
 
 ## Building and testing
+
+The Makefile finds the ASAP7 platform through `FLOW_HOME`, the `flow` folder of
+OpenROAD-flow-scripts, which must be set in the environment. From a checkout,
+
+    make handoff-tile handoff-top THREADS=4
+
+builds both levels to GDS and writes their hand-off views into
+`build/handoff/dsu_tile/` and `build/handoff/vaquita_dsu/` (about 10 minutes on
+four threads), and
+
+    make signoff THREADS=8 SIGNOFF_CORES=8
+
+does the same from a clean build folder and then runs the whole sign-off of
+both levels and the own checks (about 106 minutes).
 
 The test command, which CI runs, is
 
     scripts/ci
 
-It runs the digit-selection proof, the function checks of the sign-off command
+It runs the digit-selection and output-queue proofs, the function checks of the sign-off command
 at both levels (lock, design, bench, mutants and coverage), the tile's flow from
 synthesis through global placement, the equivalence check of that netlist
 against the RTL, the floorplan and scan check, and the early sign-off of both
@@ -96,9 +131,11 @@ Other targets of the Makefile:
 | `make model-check` | the reference model against the host's floating point |
 | `make bench` | every testbench run in Verilator |
 | `make equiv-tile`, `make equiv-top` | the layout netlist against the RTL |
-| `make finish-tile handoff-tile`, `make finish-top handoff-top` | each level to GDS, and its hand-off views in `build/handoff/` |
+| `make finish-tile handoff-tile`, `make finish-top handoff-top` | each level to GDS, and its hand-off views in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC by mode, scan chains), read back together |
+| `make tile-ir-sources`, `make top-ir-sources` | the IR feed points of each level's sign-off, from the finished tile and the top's settings |
+| `make reorder-proof` | the proof of the reorder buffer's output-queue bound |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each with the release bars, and the own checks |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
@@ -106,7 +143,7 @@ Other targets of the Makefile:
 ## Tools
 
 The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout,
-Python 3, Tcl and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
+Yosys with SymbiYosys and Yices (for the proof), Python 3, Tcl and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. The programs that synthesize, place, simulate and check
 equivalence, and which step each one runs, are listed in
 [tools/README.rst](tools/README.rst).
@@ -124,5 +161,5 @@ equivalence, and which step each one runs, are listed in
 | `scripts/` | the project's own checks and helpers |
 | `signoff/`, `designs/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and their records |
-| `doc/` | specification, interface, design review |
-| `tests/cases/` | test inputs that the project writes |
+| `doc/` | specification, interface, integration notes, design review, release notes |
+| `tests/` | the scan shift and reset benches, the output-queue proof, and in `tests/cases/` the test inputs that the project writes |
