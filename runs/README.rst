@@ -433,6 +433,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 6,009.3 and 102,195.3 um2 die
      - ``make signoff`` from a fresh clone in 106 minutes: both levels SIGNOFF PASS with the release bars, every own check passes, nothing pending; signs release 1.0 off (``2026-12-21-clean-signoff.rst``)
+   * - CI, release commit
+     - 2026-12-21
+     - 170879d
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine: 10 passed, 0 failed, in 25 minutes
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
