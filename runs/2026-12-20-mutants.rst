@@ -101,11 +101,10 @@ and the induction step passes, so the bound holds in every cycle, not just to
 the depth. The bound is in fact inductive in one step. Z3 on the same model
 agrees (base case to 8 steps, induction at 8). Two covers show that the
 queue does fill within the same model, so the assertions do not hold
-vacuously. The whole run takes about 4 s.
+vacuously. The whole run takes about 4 s. ``SCRATCH`` stands for a scratch
+folder outside the checkout, here and below::
 
-::
-
-  $ make reorder-proof BUILD=/var/cache/vaquita/reorder/build
+  $ make reorder-proof BUILD=SCRATCH/build
   ... reorder_queue_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
   ... reorder_queue_prove] summary: engine_0 (smtbmc yices) returned pass for induction
   ... reorder_queue_prove] summary: successful proof by k-induction.
@@ -303,19 +302,19 @@ finds no port output that they can change.
 Prototype runs
 ~~~~~~~~~~~~~~
 
-Everything ran in a copy of the repository under
-``/var/cache/vaquita/tile_mutants``, with ``BUILD`` inside that copy. The copy
-``repo_m25`` has the mutated ``dsu_rounder.sv``. Both have the new directed
-cases.
+Everything ran in two copies of the repository in a scratch folder,
+``SCRATCH/repo`` and ``SCRATCH/repo_m25``, each with ``BUILD`` inside it.
+The copy ``repo_m25`` has the mutated ``dsu_rounder.sv``. Both have the new
+directed cases.
 
 ::
 
-  $ make bench BUILD=.../repo/build                    (real RTL)
+  $ make bench BUILD=SCRATCH/repo/build                (real RTL)
   test=directed                    pass    1.32 s
   test=random,seed=1               pass    1.65 s
   ... all nine runs pass, FIGURE b64_latency_cycles 42, b64_results_per_cycle 1.655
 
-  $ make bench BUILD=.../repo_m25/build                (mutant 25)
+  $ make bench BUILD=SCRATCH/repo_m25/build            (mutant 25)
   test=directed                    FAIL    0.20 s
   test=random,seed=1               pass    1.46 s
   ... the other eight runs pass, as in the sign-off run
@@ -323,7 +322,7 @@ cases.
     expected tag 0eb flags 01 value 3feffffffffff494 for op 0 fmt 1 rm 1
     a 3ff0000000000000 b 3ff00000000005b6 tag 0eb
 
-Tile-level comparison (``diff/run.sh``, first differing line or "same"):
+Tile-level comparison (``SCRATCH/diff/run.sh``, first differing line or "same"):
 
 ==========  ===============================================  =============================
 mutant      runs                                             result

@@ -1,13 +1,11 @@
 Clean sign-off of commit 170879d
 ================================
 
-This is the run that signs the design off: one ``make signoff`` from a fresh
-clone of ``170879d``, with ``../shared`` beside it for the lock check and
-``build/`` linked to an empty folder::
+This is the run that signs the design off: one ``make signoff`` in a fresh
+clone of ``170879d``, with ``build/`` linked to an empty scratch folder
+(``SCRATCH/build`` below)::
 
-  git clone /work/main /tmp/clean2/main
-  ln -s /var/cache/vaquita/clean_build2 /tmp/clean2/main/build
-  cd /tmp/clean2/main
+  ln -s SCRATCH/build build
   make signoff THREADS=8 SIGNOFF_CORES=8
 
 It ran from 04:25 to 06:11 on 2026-12-21 (106 minutes), alone on
@@ -19,6 +17,9 @@ Both sign-off runs apply the release bars (``signoff run --release``, each
 with its own ``--out``, ``build/signoff/dsu_tile`` and
 ``build/signoff/vaquita_dsu``), so nothing may be open in them. The pending
 list was empty.
+
+The lock check inside the sign-off run passed at both levels (2 of 2 items):
+the locked limits were unchanged and the configurations include them.
 
 Verdicts
 --------

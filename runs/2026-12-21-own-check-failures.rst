@@ -136,9 +136,9 @@ the floorplan's die, and ``make check-top-ir-sources`` (part of ``make
 signoff``) compares them with the committed
 ``signoff/vaquita_dsu.ir_sources.toml``. The generated points equal the ones
 that top sign-off 4 read. With the bump pitch set to 40 um in a copy of the
-settings::
+settings, kept in a scratch folder outside the checkout (``SCRATCH`` below)::
 
-  make check-top-ir-sources TOP_IR_SETTINGS=/var/cache/vaquita/bad_bump_settings.tcl
+  make check-top-ir-sources TOP_IR_SETTINGS=SCRATCH/bad_bump_settings.tcl
 
   top_ir_sources: VDD 64 bumps, 576 points
   top_ir_sources: VSS 45 bumps, 405 points
@@ -174,9 +174,9 @@ written from the finish DEFs. Each bad file changes one thing in a copy, and
 the targets were run as::
 
   make check-scan-tile TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish THREADS=4 \
-    SCAN_TILE_CHAINS=/var/cache/vaquita/scan_order/bad_tile_chains.txt
+    SCAN_TILE_CHAINS=SCRATCH/scan_order/bad_tile_chains.txt
   make check-scan-top TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish THREADS=4 \
-    SCAN_TOP_CHAINS=/var/cache/vaquita/scan_order/bad_top_chains.txt
+    SCAN_TOP_CHAINS=SCRATCH/scan_order/bad_top_chains.txt
 
 Every bad run ended with make's exit status 2. The shift test still passed
 on every chain in the four swap cases.

@@ -162,11 +162,12 @@ setup needs is known only from the buffer names. The planned-repeater figures
 are estimates that no placement has tried. The 7,826 cells that the clock
 tree and routing stages add (54,523 routed cells) were not counted, and those
 are where hold buffers would appear. The script was seen to fail on a missing
-DEF and on a buffer renamed to a name the repair does not use:
+DEF, named in a scratch folder outside the checkout (``SCRATCH``), and on a
+buffer renamed to a name the repair does not use:
 
 ::
 
-  count_repair_buffers: cannot read /var/cache/vaquita/buffers/missing.def
+  count_repair_buffers: cannot read SCRATCH/buffers/missing.def
   count_repair_buffers: FAIL
 
   count_repair_buffers: buffer stray100 (BUFx3_ASAP7_75t_R) has no name of the repair

@@ -18,7 +18,7 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 
 ## Release 1.0
 
-Release 1.0 is commit `170879d` (tag `v1.0`). It was signed off by one
+Release 1.0 is commit `170879d`. It was signed off by one
 `make signoff` from a clean checkout of that commit, with `build/` linked to an empty
 folder: both levels to GDS and their hand-off views, the whole sign-off of the
 tile and then of the top, each with the release bars (`signoff run --release`,
