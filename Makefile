@@ -287,8 +287,9 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb
 -include scripts/own.mk
 
 # Sign-off of every level from a clean checkout: both levels to GDS and their
-# hand-off views, the whole sign-off run of the tile and then of the top, and
-# the project's own checks on the finished layouts. Every step runs even when
+# hand-off views, the whole sign-off run of the tile and then of the top, the
+# project's own checks on the finished layouts, and the count of the cells
+# that the top's stages added. Every step runs even when
 # an earlier one fails, and the target fails if any did. The runs apply the
 # release bars, so an open item fails them instead of leaving them open.
 SIGNOFF_CORES ?= 4
@@ -303,5 +304,6 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
 	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory count-top-buffers || failed="$$failed count-top-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

@@ -12,7 +12,7 @@ STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 # those lines and the scripts' own complaints are shown.
 OWN_SHOW = grep -E ' (PASS|FAIL) |^[a-z_]+:|^  |^Error'
 
-.PHONY: own-checks check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions \
+.PHONY: own-checks count-top-buffers check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions \
   check-scan-tile check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing
 
 # SLVT share of each level
@@ -27,6 +27,18 @@ endef
 
 $(eval $(call own_slvt_rules,$(TILE),check-slvt-tile,$(TILE_CHECK_STAGE),))
 $(eval $(call own_slvt_rules,$(TOP),check-slvt-top,$(TOP_CHECK_STAGE),$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef))
+
+# Cells that the top's layout stages added, by stage, kind and net group. It
+# is a report without a limit, so it stays out of OWN_CHECKS.
+BUFFER_REPORT := $(OUT)/$(TOP)/finish/reports/buffers_by_stage.rpt
+
+count-top-buffers:
+	@mkdir -p $(dir $(BUFFER_REPORT))
+	@LAYOUT_DIR=$(OUT)/$(TOP) NETLIST=$(OUT)/$(TOP)/synth/$(TOP).v \
+	  LEF_FILES="$(CELL_LEFS) $(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" \
+	  $(OPENROAD_RUN) scripts/count_repair_buffers.tcl > $(BUFFER_REPORT:.rpt=.log) 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(BUFFER_REPORT:.rpt=.log) > $(BUFFER_REPORT); \
+	  tail -6 $(BUFFER_REPORT); exit $$status
 
 # operand file: share of the tile's cell area, and no timing exception on its paths
 OPFILE_NETLIST ?= $(OUT)/$(TILE)/synth/$(TILE).v
