@@ -240,8 +240,10 @@ Every flip-flop except those of the reset synchronizers is a scan flop. Each
 tile has four chains with declared ports (``scan_en``, ``scan_in[3:0]``,
 ``scan_out[3:0]``). The top joins chain k of the twelve tiles in turn with a
 share of its own ``clk`` registers into top chain k (0 to 3), and its
-``cfg_clk`` registers into chain 4, so each chain runs on one clock. Chains
-are stitched by location after placement.
+``cfg_clk`` registers into chain 4, so each chain runs on one clock. The
+tile's chains are stitched by location after placement. The top's are
+stitched after its clock tree, with the flops of one clock leaf in a row, so
+that a link between two flops of one leaf needs no hold buffer.
 
 Floorplan
 ---------

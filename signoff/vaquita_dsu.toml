@@ -36,7 +36,7 @@ reason = "no register is wider than 16 bits; the upper half of cfg_wdata is igno
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL declares the scan ports and passes the chains through the tiles"
+reason = "scan flops are swapped in after the floorplan and stitched after the clock tree; the RTL declares the scan ports and passes the chains through the tiles"
 
 [[crossing]]
 scheme = "reset"

@@ -1,4 +1,4 @@
-# Top level scan stitching and clock trees, then setup and hold repair at the
+# Top level clock trees and scan stitching, then setup and hold repair at the
 # slow and fast corners
 
 source $::env(FLOW_DIR)/common/checkpoint.tcl
@@ -7,16 +7,11 @@ source $::env(FLOW_DIR)/top/scan.tcl
 source $::env(FLOW_DIR)/top/clock_report.tcl
 
 load_checkpoint
+set_dont_use $data_dont_use
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $signal_estimate_layers
 set_wire_rc -clock -layer $clock_wire_layer
-
-# Scan chains
-stitch_top_chains $scan_chain_count $scan_register_clock $scan_band_height $scan_port_buffer \
-  $synchronizer_first_stage
-detailed_placement
-write_top_chains $stage_dir/scan_chains.txt $scan_chain_count
 
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own with the tiles, which is
@@ -47,9 +42,12 @@ hook cts_start
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # Each SRAM gets a clock buffer of its own beside the nearest leaf buffer of
-# the register tree, driven from that buffer's input. Its two clock pins load
-# 50 fF, which on the leaf net itself took the leaf's registers past the
-# clock slew limit.
+# the register tree. Its two clock pins load 50 fF, which on the leaf net
+# itself took the leaf's registers past the clock slew limit. The buffer is
+# driven from a net some levels above that leaf, so that the SRAM is clocked
+# no later than the registers that write it. Clocked beside a leaf, it came
+# up to 55 ps after them at the fast corner, and with its 50 ps hold time
+# that took about 750 hold buffers on its inputs.
 set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -80,21 +78,35 @@ foreach {inst iterms} $sram_clocks {
       set best_distance $distance
     }
   }
+  set tap [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_tap_levels} {incr level} {
+    set driver [net_driver $tap]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_index]
   set box [$best getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   foreach iterm $iterms {
     $iterm connect $sram_net
   }
-  puts "clock: [$inst getName] on [$buffer getName], beside [$best getName]"
+  puts "clock: [$inst getName] on [$buffer getName], beside [$best getName], from [$tap getName]"
   incr sram_index
 }
 detailed_placement
+
+# Scan chains, in the order of the tree's leaves
+stitch_top_chains $scan_chain_count $scan_register_clock $scan_band_height $scan_leaf_band_height \
+  $scan_port_buffer $synchronizer_first_stage
+detailed_placement
+write_top_chains $stage_dir/scan_chains.txt $scan_chain_count
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the mean clock arrival at our registers, so the

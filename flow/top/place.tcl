@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/checkpoint.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 load_checkpoint
+set_dont_use $data_dont_use
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -125,7 +126,7 @@ place_pins -hor_layers $west_pin_layers -ver_layers $core_pin_layer
 set closed [list \
   [create_blockage -region [list 0 0 $column_west $die_height]] \
   [create_blockage -region [list $column_east 0 $die_width $die_height]]]
-hook place_start
+hook top_place_start
 global_placement -timing_driven -density $place_density
 foreach blockage $closed {
   odb::dbBlockage_destroy $blockage
@@ -134,6 +135,94 @@ foreach blockage $closed {
 # Repair
 estimate_parasitics -placement
 buffer_ports
+
+# Sign-off wants a buffer at every port that switches, and setup repair took
+# the buffer off an input whose path was tight. The net between each port and
+# its buffer is kept as it is, which keeps the buffer and lets it be sized.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$load getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Core port buffers
+# Each core port's buffer goes to the channel nearest its pin, in the tile row
+# that touches that die edge, and the buffers of one channel are spread over
+# the channel's length from the die edge inwards. The pin's wire then drops
+# on M7 over the tile and turns into the channel on M6 at a row of its own.
+# Left next to their pins, the buffers of a window crowd one channel's end and
+# its vertical tracks overflow.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set channel_dbu [expr {round($tile_channel * $dbu)}]
+foreach side {north south} {
+  set row_tiles {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {($side eq "north") == ([$box yMin] > $middle_y)} {
+      lappend row_tiles [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row_tiles [lsort -integer -index 0 $row_tiles]
+  set slots {}
+  foreach west [lrange $row_tiles 0 end-1] east [lrange $row_tiles 1 end] {
+    lappend slots [expr {[lindex $west 1] + $channel_dbu / 2}]
+    if {[lindex $east 0] - [lindex $west 1] > 2 * $channel_dbu} {
+      lappend slots [expr {[lindex $east 0] - $channel_dbu / 2}]
+    }
+  }
+
+  set cores [dict get {north {0 1} south {2 3}} $side]
+  set by_slot [dict create]
+  foreach core $cores {
+    foreach port [get_ports "req${core}_* res${core}_*"] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || [llength [$net getITerms]] != 1} {
+        continue
+      }
+      set pin_x [lindex [$bterm getFirstPinLocation] 1]
+      set best [lindex $slots 0]
+      foreach slot $slots {
+        if {abs($slot - $pin_x) < abs($best - $pin_x)} {
+          set best $slot
+        }
+      }
+      dict lappend by_slot $best [list $pin_x $buffer]
+    }
+  }
+
+  set reach [expr {$side eq "north" ? [$die yMax] - $channel_top : $channel_bottom - [$die yMin]}]
+  dict for {slot buffers} $by_slot {
+    set buffers [lsort -integer -index 0 $buffers]
+    set step [expr {max($row_height, ($reach / [llength $buffers]) / $row_height * $row_height)}]
+    set index 0
+    foreach entry $buffers {
+      set buffer [lindex $entry 1]
+      set width [[$buffer getMaster] getWidth]
+      set offset [expr {($index + 1) * $step}]
+      set y [expr {$side eq "north" ? [$die yMax] - $offset : [$die yMin] + $offset - $row_height}]
+      $buffer setLocation [expr {$slot - $width / 2}] $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts "port buffers: [llength $buffers] in the $side channel at x = [microns $slot], a row every [microns $step] um"
+  }
+}
+
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/top/settings.tcl
 
 set ::clock_tree_built 1
 load_checkpoint
+set_dont_use $data_dont_use
 set_input_delay -clock clk -max $scan_enable_arrival [get_ports $scan_enable]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment

@@ -1,14 +1,16 @@
-# Scan chains of the top: stitching after placement, and the chain file
+# Scan chains of the top: stitching after the clock tree, and the chain file
 
 # Chain k (0 to 3) enters at scan_in[k], passes chain k of u_tile_0 to
 # u_tile_11 (joined in the RTL) and then a strip of the column's clk
 # registers, west to east by chain, before it leaves at scan_out[k]. The
-# register-domain flops form chain 4 from scan_in[4] to scan_out[4]. Within a
-# strip the chain snakes from the north edge down, row band by row band.
-proc stitch_top_chains {chain_count register_clock band_height port_buffer last_exclude} {
+# register-domain flops form chain 4 from scan_in[4] to scan_out[4]. The
+# chains are stitched once the clock tree is built, and within a strip the
+# flops of one clock leaf follow one another (see leaf_order).
+proc stitch_top_chains {chain_count register_clock band_height leaf_band_height port_buffer last_exclude} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($band_height * $dbu)}]
+  set leaf_band [expr {round($leaf_band_height * $dbu)}]
 
   set register_flops [dict create]
   foreach cell [all_registers -clock $register_clock -cells] {
@@ -39,10 +41,10 @@ proc stitch_top_chains {chain_count register_clock band_height port_buffer last_
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $core_flops [expr {$chain * $total / $chain_count}] \
       [expr {($chain + 1) * $total / $chain_count - 1}]]
-    set order [snake_order $strip $band $last_exclude]
+    set order [leaf_order $strip $band $leaf_band $last_exclude]
     lappend stale_nets {*}[join_chain $block $chain $order $port_buffer]
   }
-  set order [snake_order $config_flops $band $last_exclude]
+  set order [leaf_order $config_flops $band $leaf_band $last_exclude]
   lappend stale_nets {*}[join_chain $block $chain_count $order $port_buffer]
 
   # Buffers left driving nothing go, back along their inputs.
@@ -70,13 +72,12 @@ proc stitch_top_chains {chain_count register_clock band_height port_buffer last_
     [llength $config_flops] $register_clock flops on chain $chain_count, $removed idle cells removed"
 }
 
-# Row bands from north to south, turning at the end of each band. A chain
-# must not end on a synchronizer's first stage, so such a flop is moved one
-# place up from the end.
-proc snake_order {flops band last_exclude} {
+# Items {object x y} in row bands from north to south, turning at the end of
+# each band.
+proc snake {items band} {
   set bands [dict create]
-  foreach flop $flops {
-    dict lappend bands [expr {[lindex $flop 2] / $band}] $flop
+  foreach item $items {
+    dict lappend bands [expr {[lindex $item 2] / $band}] $item
   }
   set order {}
   set eastward 1
@@ -85,10 +86,39 @@ proc snake_order {flops band last_exclude} {
     if {!$eastward} {
       set row [lreverse $row]
     }
-    foreach flop $row {
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# Flops are grouped by the clock net at their CLK pin, a leaf of the tree or
+# a clock gate's output. The leaves follow one another in a snake over their
+# centres, and the flops of each leaf in a snake of their own. A link inside
+# a leaf then has almost no skew and needs no hold buffer, which in a plain
+# snake over all flops about 1,700 links did. A chain must not end on a
+# synchronizer's first stage, so such a flop is moved one place up from the
+# end.
+proc leaf_order {flops band leaf_band last_exclude} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {net members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach centre [snake $centres $leaf_band] {
+    foreach flop [snake [dict get $leaves [lindex $centre 0]] $band] {
       lappend order [lindex $flop 0]
     }
-    set eastward [expr {!$eastward}]
   }
   if {[string match $last_exclude [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]

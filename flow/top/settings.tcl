@@ -107,6 +107,10 @@ set v7_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
 # Placement
+# Repair keeps to the data inverters. A clock inverter (CKINVDC) that it put
+# on a scan link hid the link from the chain trace, which follows BUF and INV
+# cells.
+set data_dont_use {CKINVDC*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set signal_estimate_layers {M4 M5}
@@ -120,6 +124,8 @@ set setup_margin 0.0
 set scan_chain_count 4
 set scan_register_clock cfg_clk
 set scan_band_height 1.08
+# about the spacing of the tree's leaves in the column
+set scan_leaf_band_height 6.48
 set scan_port_buffer BUFx4_ASAP7_75t_R
 set synchronizer_first_stage {*_sync.meta*}
 
@@ -129,6 +135,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set sram_clock_pins {wclk rclk}
+# tree levels between an SRAM's clock tap and the leaf beside it
+set sram_clock_tap_levels 3
 set hold_margin 10
 set late_setup_margin 5
 # scan_en is held by case analysis in both sign-off modes, so only the flow
