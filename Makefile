@@ -155,21 +155,51 @@ $(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/finish/$(TI
 
 abstract-tile: $(TILE_VIEWS)
 
-# Hand-off views of the tile. The mode SDCs keep their paths from the root
-# (constraints/), as sign-off reads them. The views are then read back, from
-# the paths below unless make is given others.
+# Mode SDCs of the hand-off, one for each mode in the level's sign-off
+# configuration. Each is written from the finished layout's timing session,
+# where the sign-off helper has resolved the clock references to registers,
+# so the file is read without the helper. The session holds the slow and fast
+# corners, as the finish does, so the reference register is the one nearest
+# the mean arrival at both.
+# mode_sdc_rules LEVEL,MODE,SDC_FILES,EXTRA_ENVIRONMENT
+define mode_sdc_rules
+$(OUT)/handoff/$(1)/constraints/$(1).$(2).sdc: $(OUT)/$(1)/finish/$(1).odb $(3) constraints/$(1).sdc \
+  scripts/write_mode_sdc.tcl $(SIGNOFF_DIR)/sdc.tcl
+	@mkdir -p $$(@D) $(OUT)/$(1)/abstract
+	@LEVEL=$(1) STAGE_DIR=$(OUT)/$(1)/abstract INPUT_DB=$(OUT)/$(1)/finish/$(1).odb \
+	  INPUT_SPEF=$(OUT)/$(1)/finish/$(1).spef MODE_SDC="$(3)" OUTPUT=$$@ \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow THREADS=$(THREADS) $(4) \
+	  $(PNR_RUN) scripts/write_mode_sdc.tcl > $(OUT)/$(1)/abstract/sdc_$(2).log 2>&1 \
+	  || { tail -20 $(OUT)/$(1)/abstract/sdc_$(2).log; exit 1; }
+endef
+
+# sign-off modes of a level, each as NAME=SDC[,SDC...]
+comma := ,
+signoff_modes = $(shell python3 -c 'import sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+  print(*(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))' signoff/$(1).toml)
+mode_name = $(firstword $(subst =, ,$(1)))
+mode_files = $(subst $(comma), ,$(lastword $(subst =, ,$(1))))
+
+# Hand-off views of the tile, with the mode SDCs alone in constraints/. The
+# views are then read back, from the paths below unless make is given others.
 HANDOFF := $(OUT)/handoff/$(TILE)
 HANDOFF_TILE_LEF ?= $(HANDOFF)/$(TILE).lef
 HANDOFF_TILE_LIBS ?= $(addprefix $(HANDOFF)/$(TILE),_ss.lib _tt.lib _ff.lib)
 HANDOFF_TILE_NETLIST ?= $(HANDOFF)/$(TILE).v
-handoff-tile: $(TILE_VIEWS) $(OUT)/$(TILE)/finish/$(TILE).odb $(OUT)/$(TILE)/finish/scan_chains.txt
+TILE_MODES := $(call signoff_modes,$(TILE))
+TILE_MODE_SDCS := $(foreach mode,$(TILE_MODES),$(HANDOFF)/constraints/$(TILE).$(call mode_name,$(mode)).sdc)
+HANDOFF_TILE_SDCS ?= $(TILE_MODE_SDCS)
+$(foreach mode,$(TILE_MODES),$(eval $(call mode_sdc_rules,$(TILE),$(call mode_name,$(mode)),$(call mode_files,$(mode)),$(TILE_LATE_ENV))))
+
+handoff-tile: $(TILE_VIEWS) $(OUT)/$(TILE)/finish/$(TILE).odb $(OUT)/$(TILE)/finish/scan_chains.txt $(TILE_MODE_SDCS)
 	@mkdir -p $(HANDOFF)
+	@rm -f $(filter-out $(TILE_MODE_SDCS),$(wildcard $(HANDOFF)/constraints/*))
 	@cp $(TILE_VIEWS) $(HANDOFF)/
 	@cp $(addprefix $(OUT)/$(TILE)/finish/$(TILE),.gds .v .spef .sdc) $(HANDOFF)/
 	@cp $(OUT)/$(TILE)/finish/scan_chains.txt $(HANDOFF)/$(TILE)_scan_chains.txt
-	@python3 scripts/handoff_sdc.py signoff/$(TILE).toml $(HANDOFF)
 	@LEVEL=$(TILE) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(HANDOFF_TILE_LEF) LIB_FILES="$(HANDOFF_TILE_LIBS)" \
-	  NETLIST=$(HANDOFF_TILE_NETLIST) timeout 600 $(PNR_RUN) scripts/check_views.tcl \
+	  NETLIST=$(HANDOFF_TILE_NETLIST) MODE_SDCS="$(HANDOFF_TILE_SDCS)" timeout 600 $(PNR_RUN) scripts/check_views.tcl \
 	  > $(OUT)/$(TILE)/abstract/check_views.log 2>&1; \
 	  status=$$?; \
 	  grep '^check_views' $(OUT)/$(TILE)/abstract/check_views.log || tail -5 $(OUT)/$(TILE)/abstract/check_views.log; \
@@ -267,14 +297,20 @@ HANDOFF_TOP := $(OUT)/handoff/$(TOP)
 HANDOFF_TOP_LEF ?= $(HANDOFF_TOP)/$(TOP).lef
 HANDOFF_TOP_LIBS ?= $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _tt.lib _ff.lib)
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP)/$(TOP).v
-handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb
+TOP_MODES := $(call signoff_modes,$(TOP))
+TOP_MODE_SDCS := $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/constraints/$(TOP).$(call mode_name,$(mode)).sdc)
+HANDOFF_TOP_SDCS ?= $(TOP_MODE_SDCS)
+$(foreach mode,$(TOP_MODES),$(eval $(call mode_sdc_rules,$(TOP),$(call mode_name,$(mode)),$(call mode_files,$(mode)),$(TOP_LATE_ENV))))
+
+handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 	@mkdir -p $(HANDOFF_TOP)
+	@rm -f $(filter-out $(TOP_MODE_SDCS),$(wildcard $(HANDOFF_TOP)/constraints/*))
 	@cp $(TOP_VIEWS) $(HANDOFF_TOP)/
 	@cp $(addprefix $(OUT)/$(TOP)/finish/$(TOP),.gds .def .v .spef .sdc) $(HANDOFF_TOP)/
 	@cp $(OUT)/$(TOP)/finish/scan_chains.txt $(HANDOFF_TOP)/$(TOP)_scan_chains.txt
-	@python3 scripts/handoff_sdc.py signoff/$(TOP).toml $(HANDOFF_TOP)
 	@LEVEL=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILE=$(HANDOFF_TOP_LEF) LIB_FILES="$(HANDOFF_TOP_LIBS)" \
 	  NETLIST=$(HANDOFF_TOP_NETLIST) MACRO_LEFS="$(SRAM_LEF) $(TILE_ABSTRACT)/$(TILE).lef" \
+	  MACRO_LIBS="$(SRAM_LIB) $(TILE_ABSTRACT)/$(TILE)_ff.lib" MODE_SDCS="$(HANDOFF_TOP_SDCS)" \
 	  timeout 600 $(PNR_RUN) scripts/check_views.tcl > $(OUT)/$(TOP)/abstract/check_views.log 2>&1; \
 	  status=$$?; \
 	  grep '^check_views' $(OUT)/$(TOP)/abstract/check_views.log || tail -5 $(OUT)/$(TOP)/abstract/check_views.log; \

@@ -1,4 +1,4 @@
-# Read-back of a level's hand-off views: LEF, Liberty at each corner and netlist
+# Read-back of a level's hand-off views: LEF, Liberty at each corner, netlist and mode SDCs
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "?"}]
 
@@ -8,14 +8,16 @@ proc stop {text} {
   exit 1
 }
 
-foreach name {LEVEL PLATFORM_DIR LEF_FILE LIB_FILES NETLIST} {
+foreach name {LEVEL PLATFORM_DIR LEF_FILE LIB_FILES NETLIST MODE_SDCS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
 set views [list $::env(LEF_FILE) $::env(NETLIST) {*}$::env(LIB_FILES)]
-if {[info exists ::env(MACRO_LEFS)]} {
-  lappend views {*}$::env(MACRO_LEFS)
+foreach name {MACRO_LEFS MACRO_LIBS} {
+  if {[info exists ::env($name)]} {
+    lappend views {*}$::env($name)
+  }
 }
 foreach file $views {
   if {![file readable $file] || [file size $file] == 0} {
@@ -29,7 +31,10 @@ proc direction {text} {
   return [expr {$text eq "bidirect" ? "inout" : $text}]
 }
 
-# netlist, linked against the kit's cells and the macros' LEFs
+# netlist, linked against the kit's cells and the macros' LEFs and Liberty.
+# The Liberty is that of the fast corner, because the mode constraints were
+# written in a session that read the slow libraries first, and a name bound
+# to one of those must show up below as a miss.
 set platform $::env(PLATFORM_DIR)
 if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -41,11 +46,22 @@ if {[catch {
       read_lef $lef
     }
   }
+  foreach vt {RVT LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*]] 0]
+    }
+  }
+  if {[info exists ::env(MACRO_LIBS)]} {
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
+  }
   read_verilog $::env(NETLIST)
   link_design $level
 } message]} {
   stop "netlist $::env(NETLIST) not read: $message"
 }
+set timing_libraries [lmap library [get_libs *] {get_name $library}]
 set netlist_pins [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -114,8 +130,45 @@ foreach file $::env(LIB_FILES) {
   lappend lib_views [list [file tail $file] $pins $supplies]
 }
 
-# every signal pin in every view, with one direction
+# mode constraints, each in a mode of its own and without the sign-off helper
 set faults {}
+set modes {}
+foreach file $::env(MODE_SDCS) {
+  if {![file readable $file] || [file size $file] == 0} {
+    stop "cannot read $file"
+  }
+  set mode [lindex [split [file tail $file] .] end-1]
+  lappend modes $mode
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  set sourced [regexp -all -inline -line {^[ \t]*source[ \t].*$} $text]
+  if {[llength $sourced]} {
+    lappend faults "$mode: $file sources other files ([join $sourced {; }])"
+    continue
+  }
+  utl::teeStringBegin
+  set failed [catch {read_sdc -mode $mode $file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set errors [regexp -all -inline -line {^\[ERROR .*$} $log]
+    lappend faults "$mode: $file not read: [expr {[llength $errors] ? [join $errors {; }] : $message}]"
+    continue
+  }
+  foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $log] {
+    lappend faults "$mode: $line"
+  }
+  define_scene $mode -mode $mode -liberty $timing_libraries
+  set_mode $mode
+  utl::teeStringBegin
+  check_setup
+  set log [utl::teeStringEnd]
+  foreach line [regexp -all -inline -line {^Warning: .*$} $log] {
+    lappend faults "$mode: $line"
+  }
+}
+
+# every signal pin in every view, with one direction
 set names [dict keys $netlist_pins]
 lappend names {*}[dict keys $lef_pins]
 foreach view $lib_views {
@@ -151,9 +204,10 @@ foreach name [dict keys $netlist_pins] {
 }
 set counts "netlist [dict size $netlist_pins] ports, LEF [dict size $lef_pins] signal and\
   [dict size $lef_supplies] supply pins, Liberty [join [lmap view $lib_views {lindex $view 0}] {, }]\
-  [join [lsort -unique [lmap view $lib_views {dict size [lindex $view 1]}]] /] pins, [dict size $buses] buses"
+  [join [lsort -unique [lmap view $lib_views {dict size [lindex $view 1]}]] /] pins, [dict size $buses] buses,\
+  mode SDC [join $modes {, }]"
 if {[llength $faults]} {
-  puts "check_views $level FAIL: [llength $faults] mismatches; $counts"
+  puts "check_views $level FAIL: faults [llength $faults]; $counts"
   exit 1
 }
 puts "check_views $level PASS: $counts"
