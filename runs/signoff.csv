@@ -21,16 +21,16 @@ vaquita_dsu,bench_b32_latency_cycles,28
 vaquita_dsu,bench_b64_latency_cycles,42
 vaquita_dsu,bench_b64_results_per_cycle,1.655
 vaquita_dsu,bench_settings_update_ns,40.1
-vaquita_dsu,cell_area_um2,9506.36
+vaquita_dsu,cell_area_um2,7891.76
 vaquita_dsu,core_area_um2,102195
 vaquita_dsu,die_area_um2,102195
 vaquita_dsu,excepted_endpoints,128
 vaquita_dsu,exceptions,6
-vaquita_dsu,hold_slack_ns,0.009773
+vaquita_dsu,hold_slack_ns,0.011717
 vaquita_dsu,max_delays_ns,1.111
 vaquita_dsu,period_ns,1.111
-vaquita_dsu,power_mw,117.838
-vaquita_dsu,setup_slack_ns,0.056539
+vaquita_dsu,power_mw,115.909
+vaquita_dsu,setup_slack_ns,0.113483
 vaquita_dsu,synth_cells,29731
 vaquita_dsu,timed_endpoints,58808
-vaquita_dsu,wire_length_um,791012
+vaquita_dsu,wire_length_um,831949
