@@ -11,12 +11,12 @@ specified in *Vaquita-DSU interface* (``interface.rst``), and how the block is
 built in *Vaquita-DSU specification* (``spec.rst``).
 
 Each figure below names the run that made it, as listed in
-``runs/README.rst``. Most come from "clean sign-off 2", the ``make signoff``
-from a fresh clone of commit ``170879d`` that signed release 1.0 off, in which
-both levels ended ``SIGNOFF PASS`` (``runs/2026-12-21-clean-signoff.rst``).
-Its layouts are byte-identical to those of the earlier runs tile sign-off 4
-and top sign-off 4. Coordinates are in um from the block's south-west
-corner.
+``runs/README.rst``. Most come from "clean sign-off 3", the ``make signoff``
+from a fresh clone of commit ``59e6163`` that signed release 1.1 off, in which
+both levels ended ``SIGNOFF PASS`` (``runs/2026-12-21-clean-signoff-1.1.rst``).
+Its tile is byte-identical to that of release 1.0, and its top to that of
+the run "top record", whose figures ``runs/signoff.csv`` holds. Coordinates are
+in um from the block's south-west corner.
 
 Outline
 -------
@@ -58,7 +58,8 @@ Pins
 Each core's ports are spread over a window of 120 um centred at a quarter
 point of the north or south edge, on M7. Everything else enters the west edge
 inside the row channel, on M4 and M6. The positions below are those of the
-finished layout of clean sign-off 2, and the top's LEF gives every pin exactly.
+finished layout of clean sign-off 3 (the same as in release 1.0), and the
+top's LEF gives every pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,7 @@ registers. The cluster's clock tree should therefore treat the ``clk`` pin as
 a sink with that mean as its insertion delay, as the top does with its tiles,
 so that the cores' port registers are clocked with the block's.
 
-Sign-off's clock check (clean sign-off 2) measured:
+Sign-off's clock check (clean sign-off 3) measured:
 
 .. list-table::
    :header-rows: 1
@@ -184,33 +185,35 @@ Sign-off's clock check (clean sign-off 2) measured:
      - Mean insertion delay to the registers, SS / TT / FF (ps)
      - Skew of the port registers to that mean, worst corner (ps)
    * - ``clk``
-     - 449.2 / 339.9 / 278.9
-     - 8.4 at SS, 2,179 registers (limit 55.6)
+     - 457.5 / 349.7 / 289.4
+     - 13.1 at SS, 2,179 registers (limit 55.6)
    * - ``cfg_clk``
-     - 191.2 / 150.1 / 126.7
-     - 1.4 at SS, 66 registers (limit 200)
+     - 195.4 / 151.6 / 126.8
+     - 4.3 at SS, 65 registers (limit 200)
 
-The worst clock slew at TT is 27.8 ps (limit 60 ps), at a register of the
-return arbiter.
+The worst clock slew at TT is 24.1 ps (limit 60 ps), at a register of the
+request queue of core 0.
 
 The flow's reports of the same layout, with extracted wires, give the
 parts of the tree. The first three rows come from ``reports/clock_tiles.rpt``
 and ``reports/clock.rpt`` of the top's ``finish`` stage, and the tile rows
-from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean sign-off 2):
+from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean sign-off 3):
 
 ================================================  ==============  ==============
 Figure (ps)                                       Slow corner     Fast corner
 ================================================  ==============  ==============
-mean ``clk`` arrival at the column's registers    444.4           274.4
-``clk`` at the twelve tile clock pins             253.9 to 265.4  144.6 to 151.8
-``cfg_clk`` at its registers                      169.1 to 198.8  110.2 to 130.1
+mean ``clk`` arrival at the column's registers    448.4           279.8
+``clk`` at the twelve tile clock pins             259.3 to 274.4  144.0 to 156.6
+``cfg_clk`` at its registers                      171.8 to 203.7  109.2 to 130.7
 inside a tile, clock pin to registers             165.5 to 216.1  98.3 to 127.5
 skew between a tile's registers                   50.5            29.2
 ================================================  ==============  ==============
 
-The ``clk`` skew that the top's ``clock.rpt`` prints (278.6 ps at the slow
-corner) runs from a tile's clock pin, which is early on purpose, to an SRAM's
-read clock pin, so it is not a skew between registers.
+The ``clk`` skew that the top's ``clock.rpt`` prints (270.7 ps at the slow
+corner) runs from a tile's clock pin, which is early on purpose, to a
+register of a request queue, so it is not a skew between registers. Each
+reorder SRAM is clocked from three tree levels above the leaf beside it, so
+that it is clocked no later than the registers that write it.
 
 Resets
 ------
@@ -293,15 +296,15 @@ load 10 fF in all analyses. Sign-off checks the same budgets from
      - 4.0 ns
 
 The port paths meet these budgets with the slacks below. The flat figures
-time the top's netlist with the tile's netlist in all twelve instances, on the
-layout of top sign-off 2, which clean sign-off 2 passed unchanged
-(``runs/2026-12-20-flat-timing.rst``).
+time the top's netlist with the tile's netlist in all twelve instances
+(``make check-flat-timing``, ``runs/2026-12-20-flat-timing.rst``), on the
+layout of clean sign-off 3, in its own checks.
 
 ==========================================  =========  =========  ======================
 Worst port path, ``func`` (ps)              Setup SS   Hold FF    Run
 ==========================================  =========  =========  ======================
-output paths, top alone                     +93.6      +82.3      clean sign-off 2
-every port path, flat netlist               +76.0      +11.9      flat timing
+output paths, top alone                     +180.8     +103.0     clean sign-off 3
+every port path, flat netlist               +125.6     +14.1      clean sign-off 3
 ==========================================  =========  =========  ======================
 
 Handshakes
@@ -371,9 +374,9 @@ writes the feed points from them into
 =============  =====  ===============  ===============  =======================
 Level          Limit  VDD              VSS              Run
 =============  =====  ===============  ===============  =======================
-tile           1.0%   0.25% (1.74 mV)  0.28% (1.97 mV)  clean sign-off 2
-top            2.0%   1.18% (8.22 mV)  1.77% (12.4 mV)  clean sign-off 2
-tile plus top  3%     1.42%            2.05%            ``make check-ir-total``
+tile           1.0%   0.25% (1.74 mV)  0.28% (1.97 mV)  clean sign-off 3
+top            2.0%   1.17% (8.17 mV)  1.76% (12.3 mV)  clean sign-off 3
+tile plus top  3%     1.42%            2.04%            ``make check-ir-total``
                                                         on both reports
 =============  =====  ===============  ===============  =======================
 
@@ -384,16 +387,16 @@ on VSS). The workload power at TT (the testbench's sustained binary64 run,
 =====================================  ============  ===============
 Part                                   Power (mW)    Run
 =====================================  ============  ===============
-one tile                               5.01          clean sign-off 2
-the top's own cells                    19.4          clean sign-off 2
-four SRAMs, from their Liberty         20.0          clean sign-off 2
-SRAM allowance for analysis, 4 x 4.0   16.0          clean sign-off 2
-twelve tiles at 5.2                    62.4          clean sign-off 2
-block                                  117.8         clean sign-off 2
+one tile                               5.01          clean sign-off 3
+the top's own cells                    17.5          clean sign-off 3
+four SRAMs, from their Liberty         20.0          clean sign-off 3
+SRAM allowance for analysis, 4 x 4.0   16.0          clean sign-off 3
+twelve tiles at 5.2                    62.4          clean sign-off 3
+block                                  115.9         clean sign-off 3
 =====================================  ============  ===============
 
 Without the SRAM allowance, and with the tile's measured 5.01 mW, the block
-draws about 100 mW. The activity comes from a run without cell delays, so glitch
+draws about 98 mW. The activity comes from a run without cell delays, so glitch
 power is left out, and the SRAMs and tiles count only what their Liberty and
 the fixed figures state, so power and drop are estimates.
 
@@ -405,7 +408,7 @@ top enters at ``scan_in[k]``, runs through chain k of tiles 0 to 11 in turn
 and then through a strip of the top's own ``clk`` registers, and leaves at
 ``scan_out[k]``. Chain 4 holds the ``cfg_clk`` registers. The six flops of the
 reset synchronizers are on no chain. The lengths are those of the chain file
-of clean sign-off 2's layout, and the scan shift simulation passed all five
+of clean sign-off 3's layout, and the scan shift simulation passed all five
 chains on it.
 
 =======  ===========  ========================================  ======
@@ -483,9 +486,8 @@ constraints, with ``scan_en`` free), and the top's folder its DEF.
        ``constraints/vaquita_dsu.shift.sdc``
      - by mode
      - the sign-off modes' constraints, ``func`` at 1.111 ns and 4.0 ns,
-       ``shift`` at 10 ns. Each sources ``constraints/LEVEL.sdc`` beside it
-       and the sign-off command's helper ``/opt/signoff/sdc.tcl`` (for
-       ``at_mean_arrival``) where it is installed
+       ``shift`` at 10 ns, written from the finished layout with the clock
+       references resolved to register pins (see below)
    * - scan chains
      - ``dsu_tile_scan_chains.txt``
      - ``vaquita_dsu_scan_chains.txt``
@@ -502,18 +504,36 @@ constraints, with ``scan_en`` free), and the top's folder its DEF.
        typical only, so paths through the reorder SRAMs are estimates, as
        its header says
 
-The clean sign-off (run "clean sign-off 2") built every view above from a
-fresh clone, and each file was byte-identical to those of the earlier build
-that tile sign-off 4 and top sign-off 4 read and to those of a new user's
-``make handoff-tile handoff-top`` in another fresh clone. No sign-off run
-reads the top's LEF or Liberty. The read-back step is their only check.
+Each mode's constraints are written by ``scripts/write_mode_sdc.tcl`` from the
+finished layout and its SPEF, in a session with the slow and fast corners,
+after the project's mode SDC has been read as sign-off reads it, with the
+clock tree built. The port delays therefore count from a named register clock
+pin, the one whose arrival is nearest the mean (in the tile
+``g_engine[0].u_engine.divisor[11]$_DFF_P_/CLK``), and the files need neither
+the sign-off command's helper nor the project's ``constraints/`` folder.
+Driving cells are named without a library, so the files read at any corner.
+Because the pin names are those of the final netlist, the files belong with
+that netlist and are written again whenever the layout changes. The read-back
+step reads each file at the fast corner without the helper, and fails on a
+missing file, a ``source`` line, a name that matches nothing or a gap that
+``check_setup`` reports. Sign-off picks the register again at each corner, so
+slacks timed with these files can differ from its own by a few picoseconds
+(6 ps on the top's functional outputs at FF when they were written, under
+1 ps elsewhere). The written files keep no comments, and the reasons for the
+budgets and exceptions are in ``constraints/``.
+
+The clean sign-off (run "clean sign-off 3") built every view above from a
+fresh clone. Each file was byte-identical to that of the build that the run
+"top record" signed off, and the tile's views and the top's LEF to those of
+release 1.0. No sign-off run reads the top's LEF or Liberty. The read-back
+step is their only check.
 
 Known limits and open items
 ---------------------------
 
 Nothing is open in sign-off: ``make signoff`` from a clean checkout of
-``170879d`` ended ``SIGNOFF PASS`` at both levels with the release bars, and
-every own check passed (``runs/2026-12-21-clean-signoff.rst``). The limits
+``59e6163`` ended ``SIGNOFF PASS`` at both levels with the release bars, and
+every own check passed (``runs/2026-12-21-clean-signoff-1.1.rst``). The limits
 that remain are these:
 
 - The reorder SRAM is the kit's ``fakeregfile_128x64``, with a typical timing
@@ -531,9 +551,8 @@ that remain are these:
 - DRC is judged without the rules that stock ASAP7 blocks also break, and
   only on the windows that the sign-off command drew (36 of the tile's 64,
   205 of the top's 1,024).
-- The top's placement adds 16,707 repair buffers, 53% of them on the buses
-  that cross the tiles, all in the column and the channels. Repeaters at
-  planned positions might save about 5,000, an estimate that no placement
-  has tried (``runs/2026-12-21-top-repair-buffers.rst``).
+- The top's nets that cross the tiles are no longer buffered against
+  crosstalk, and no tool here measures crosstalk noise or the delay that it
+  adds (``runs/2026-12-21-top-buffer-recovery.rst``).
 - The project's own floorplan check does not catch overlapping macros, which
   sign-off's placement check does (``runs/2026-12-21-own-check-failures.rst``).

@@ -1,16 +1,82 @@
-Vaquita-DSU release 1.0
-=======================
+Vaquita-DSU releases
+====================
 
-Release 1.0 is the first hand-off of Vaquita-DSU, the shared divide and
-square-root unit of the four-core cluster, hardened in ASAP7 at 900 MHz at the
-slow corner. It was signed off by one ``make signoff`` from a clean checkout of
-commit ``170879d``, in which both levels ended ``SIGNOFF PASS`` with the
-release bars and every own check passed (run "clean sign-off",
-``runs/2026-12-21-clean-signoff.rst``). Every figure on this page comes from
-that run unless another is named.
+Vaquita-DSU is the shared divide and square-root unit of the four-core
+cluster, hardened in ASAP7 at 900 MHz at the slow corner. Each release below
+was signed off by one ``make signoff`` from a clean checkout of its commit, in
+which both levels ended ``SIGNOFF PASS`` with the release bars and every own
+check passed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``59e6163``, signed off by run "clean sign-off 3"
+(``runs/2026-12-21-clean-signoff-1.1.rst``). It keeps release 1.0's RTL, tile,
+die, column, channels, pin windows and power grid, and changes the top's
+layout flow so that the routed top holds far fewer buffers and inverters
+(``runs/2026-12-21-top-buffer-recovery.rst``). The tile's layout and views are
+byte-identical to release 1.0's, and so is the top's LEF. The top's GDS,
+netlist, SPEF and Liberty are new, and every level's hand-off now carries mode
+SDCs that need no file from outside the hand-off.
+
+What changed, and why:
+
+- The router's crosstalk cures are off at the top. They buffered every net
+  into or over a tile for sharper edges, which no sign-off check asks for,
+  and added most of release 1.0's buffers, 7,767 of them after global routing
+  alone.
+- The core ports' buffers stand at planned rows down the channel nearest
+  their pin, and the net from each port to its buffer is kept. Left next to
+  the pins they overflowed the channel's end in global routing.
+- The top's scan chains are stitched after its clock tree, with the flops of
+  each clock leaf in a row. Links between flops of different leaves had taken
+  1,740 hold buffers.
+- Each reorder SRAM is clocked from three tree levels above the leaf beside
+  it, no later than the registers that write it. Its inputs had taken up to
+  747 hold buffers in trials.
+- The hand-off SDCs are written from the finished layout with the clock
+  references resolved, so an integrator reads them without the sign-off
+  command.
+- CI runs its independent steps side by side, in about 14 minutes instead of
+  25.
+
+Figures of release 1.1 against release 1.0, each from its clean run. The
+figures not listed here are unchanged, because the tile is byte-identical and
+the top's RTL is unchanged (latency 42 cycles, 1.655 results a cycle, tile
+timing +80.9 ps setup and +9.2 ps hold, tile IR drop 0.28%, mutants and
+coverage as in release 1.0).
+
+=============================================  ==============  ==============  ==============
+Figure                                         Limit or goal   Release 1.0     Release 1.1
+=============================================  ==============  ==============  ==============
+buffers and inverters in the routed top        18,500          27,764          15,343
+top's routed cell area                         8,555 um2       9,506.4 um2     7,891.8 um2
+workload power at TT, block                    below 117.8 mW  117.8 mW        115.9 mW
+the top's own share, less tiles and SRAMs                      19.4 mW         17.5 mW
+top setup at SS, hold at FF                    no violation    +56.5, +9.8 ps  +113.5, +11.7 ps
+flat timing setup at SS, hold at FF            no violation    +56.5, +9.2 ps  +80.9, +9.2 ps
+static IR drop, top (VDD, VSS)                 2.0%            1.18%, 1.77%    1.17%, 1.76%
+static IR drop, tile plus top (VDD, VSS)       3% a rail       1.42%, 2.05%    1.42%, 2.04%
+SLVT share of the top's cells                  32%             4.7%            2.2%
+``make signoff`` from a clean checkout                         106 min         99 min
+=============================================  ==============  ==============  ==============
+
+The goals for buffers, area and power are release 1.1's own, set against
+release 1.0; the others are the specification's. The known limits of release
+1.0 below still hold, and one is added: the top's nets that cross the tiles
+are no longer buffered against crosstalk, and no tool here measures crosstalk
+noise or the delay that it adds.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off. It was signed off by one ``make signoff``
+from a clean checkout of commit ``170879d`` (run "clean sign-off 2",
+``runs/2026-12-21-clean-signoff.rst``). Every figure in this section comes
+from that run unless another is named.
 
 Contents
---------
+~~~~~~~~
 
 =========  ================  ============================  ===========================
 Level      RTL module        Outline (um)                  Contents
@@ -49,7 +115,7 @@ The repository also holds the RTL, the reference model, the testbench, the
 constraints by mode, the layout flow and the sign-off configuration.
 
 Figures against the specification
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================  ==============  ==============================
 Target                                         Limit           Measured
@@ -85,7 +151,7 @@ the workload's activity without cell delays and on the SRAM's Liberty, and
 are estimates.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The reorder SRAM is the kit's ``fakeregfile_128x64``, with a typical timing
   view only and an empty layout. Paths through it, in sign-off and in the top's

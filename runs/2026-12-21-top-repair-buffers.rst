@@ -14,6 +14,10 @@ against its synthesized netlist with ``scripts/count_repair_buffers.tcl``:
   LEF_FILES="$CELL_LEFS $SRAM_LEF build/dsu_tile/abstract/dsu_tile.lef" \
   openroad -no_init -no_splash -exit -threads 4 scripts/count_repair_buffers.tcl
 
+The script has since been extended to every stage of a layout folder
+(``LAYOUT_DIR`` in place of ``DEF_FILE``, ``make count-top-buffers``); see
+``2026-12-21-top-buffer-recovery.rst``.
+
 An added buffer or inverter is a repair buffer when its name is one that the
 repair gives (``input``, ``output``, ``load_slew``, ``max_length``,
 ``rebuffer`` and a few more). Each one is traced back through the buffers in

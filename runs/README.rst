@@ -445,9 +445,57 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine: 10 passed, 0 failed, in 25 minutes
+   * - CI side by side
+     - 2026-12-21
+     - a32f859
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, the independent steps side by side within 15 cores: 10 passed, 0 failed, in 13 min 38 s while layout trials ran beside it (25 minutes one step at a time on an idle machine)
+   * - buffer trials
+     - 2026-12-21
+     - 170879d's floorplan with flow changes
+     - top
+     - route
+     - +49.1 to +95.5
+     - 0
+     - +8.8 to +10.9
+     - 0 to 52
+     -
+     - 13,716 to 16,502 buffers and inverters routed
+     - seven trials of the top's place, clock tree and routing stages, each change judged on a routed trial; two dropped (``2026-12-21-top-buffer-recovery.rst``)
+   * - top record
+     - 2026-12-21
+     - 85fd09b (recorded in 59e6163)
+     - top
+     - sign-off
+     - +113.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,891.8 um2 of cells, 15,343 buffers and inverters
+     - SIGNOFF PASS in 67 min at ``-j 8`` with ``--record``, which wrote the top's figures to ``signoff.csv``; scan, floorplan, SLVT and flat timing checks pass on the same build
+   * - clean sign-off 3
+     - 2026-12-21
+     - 59e6163
+     - tile and top
+     - sign-off
+     - +80.9 (tile), +113.5 (top)
+     - 0
+     - +9.2 (tile), +11.7 (top)
+     - 0
+     - 0
+     - 7,891.8 um2 of top cells
+     - ``make signoff`` from a fresh clone in 99 minutes: both levels SIGNOFF PASS with the release bars, every own check passes, nothing pending; signs release 1.1 off (``2026-12-21-clean-signoff-1.1.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
 come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
-from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from "top on the
-narrow tile".
+from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from "clean
+sign-off 3".

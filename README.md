@@ -13,22 +13,31 @@ slow corner.
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/integration.rst](doc/integration.rst), the review of its plan in
-[doc/design_review.rst](doc/design_review.rst), and release 1.0 in
+[doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `170879d`. It was signed off by one
-`make signoff` from a clean checkout of that commit, with `build/` linked to an empty
-folder: both levels to GDS and their hand-off views, the whole sign-off of the
-tile and then of the top, each with the release bars (`signoff run --release`,
-each with its own `--out`), and the project's own checks. Both levels ended
-`SIGNOFF PASS`, every own check passed, and nothing is open:
-[signoff/pending](signoff/pending) is empty. The run took 106 minutes
-and is recorded in
-[runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst). The
-commits after `170879d` change only documents and run records, which the
+Release 1.1 is commit `59e6163`. It was signed off by one `make signoff` from
+a clean checkout of that commit, with `build/` linked to an empty folder: both
+levels to GDS and their hand-off views, the whole sign-off of the tile and
+then of the top, each with the release bars (`signoff run --release`, each
+with its own `--out`), the project's own checks and the count of the top's
+added cells. Both levels ended `SIGNOFF PASS`, every own check passed, and
+nothing is open: [signoff/pending](signoff/pending) is empty. The run took
+99 minutes and is recorded in
+[runs/2026-12-21-clean-signoff-1.1.rst](runs/2026-12-21-clean-signoff-1.1.rst).
+The commits after `59e6163` change only documents and run records, which the
 sign-off does not read.
+
+Release 1.1 keeps release 1.0's RTL, tile, die, column, channels, pin windows
+and power grid, and recovers area and power at the top: its routed top holds
+45% fewer buffers and inverters and 17% less cell area
+([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
+Its hand-off SDCs stand alone, and CI runs its steps side by side. Release 1.0
+is commit `170879d`, signed off the same way
+([runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst)), and
+still builds from that commit.
 
 **Both levels are signed off from a clean build.** The limits are the
 corrected ones: planned sizes of 17,200 tile cells and 30,000 top cells, whose
@@ -50,21 +59,21 @@ commit that changed it. Coverage is part of CI from then on. A later RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
 
-Every figure below comes from the clean run of `170879d` unless its source
-names another run.
+Every figure below comes from the clean run of `59e6163` (release 1.1) unless
+its source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +56.5 ps setup (SS), +9.8 ps hold (FF) | sign-off |
-| flat timing across the hierarchy | no negative slack | +56.5 ps setup (SS), +9.2 ps hold (FF), both modes | `make check-flat-timing` |
+| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +113.5 ps setup (SS), +11.7 ps hold (FF) | sign-off |
+| flat timing across the hierarchy | no negative slack | +80.9 ps setup (SS), +9.2 ps hold (FF), both modes, both inside a tile | `make check-flat-timing` |
 | binary64 latency, no contention | 44 cycles | 42 cycles | bench `+test=latency` |
 | sustained binary64 results a cycle | 1.6 (0.4 a cycle for each of four engines) | 1.655 | bench `+test=workload` |
 | tile utilization | 54% | 54.7% routed | `make check-floorplan-tile-final` |
 | channels between partitions | 10 um | 8.62 um | `make check-floorplan-top-final` |
-| SLVT share of cells | 32% | tile 6.0%, top 4.7% | `make check-slvt-tile check-slvt-top` |
+| SLVT share of cells | 32% | tile 6.0%, top 2.2% | `make check-slvt-tile check-slvt-top` |
 | static IR drop, tile | 1.0% | VDD 0.25%, VSS 0.28% | sign-off, fed at the top's M6 crossings |
-| static IR drop, top | 2.0% | VDD 1.18%, VSS 1.77% | sign-off |
-| static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.05% | `make check-ir-total` |
+| static IR drop, top | 2.0% | VDD 1.17%, VSS 1.76% | sign-off |
+| static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.04% | `make check-ir-total` |
 | operand file share of tile cell area | 35% | 25.6% routed | `make check-opfile-area` |
 | timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
 | tile cells after synthesis | 34,400 (planned 17,200; estimate 26,000) | 17,151 (`ENGINES` = 4) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
@@ -75,6 +84,16 @@ names another run.
 | line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.68% | sign-off |
 | DRC beyond a stock block's rules | none | none, on the windows that sign-off drew (36 of 64 in the tile, 205 of 1,024 at the top) | sign-off |
 
+Release 1.1's own goals for the top, set against release 1.0's clean run,
+are met (counted by `make count-top-buffers` and by sign-off):
+
+| Goal | Release 1.0 | Goal | Release 1.1 |
+|---|---|---|---|
+| buffers and inverters in the routed top | 27,764 | at most 18,500 | 15,343 |
+| top's routed cell area | 9,506.4 um2 | at most 8,555 um2 | 7,891.8 um2 |
+| workload power at TT, block | 117.8 mW | below 117.8 mW | 115.9 mW |
+| the top's own share (less tiles and SRAMs) | 19.4 mW | | 17.5 mW |
+
 The planned sizes were corrected from the trial synthesis with `ENGINES` at
 the top of its range, as the specification's Size section explains, and the
 specification's estimates stand beside them. The scan shift and chain order
@@ -83,7 +102,10 @@ with its finished tiles, the four-state reset simulation passes on the RTL
 and on the netlists (no control output unknown after reset), and the output
 queue's bound of the reorder buffer is proven (`make reorder-proof`).
 
-Known weaknesses: the floorplan check does not catch overlapping macros,
+Known weaknesses: no tool here measures crosstalk, and the top's nets that
+cross the tiles are no longer buffered against it
+([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
+The floorplan check does not catch overlapping macros,
 which sign-off's placement check does
 ([runs/2026-12-21-own-check-failures.rst](runs/2026-12-21-own-check-failures.rst)).
 Six tile mutants (two of the general draw, four of the control draw) and five
@@ -110,7 +132,7 @@ four threads), and
     make signoff THREADS=8 SIGNOFF_CORES=8
 
 does the same from a clean build folder and then runs the whole sign-off of
-both levels and the own checks (about 106 minutes).
+both levels and the own checks (about 99 minutes).
 
 The test command, which CI runs, is
 
@@ -120,7 +142,9 @@ It runs the digit-selection and output-queue proofs, the function checks of the 
 at both levels (lock, design, bench, mutants and coverage), the tile's flow from
 synthesis through global placement, the equivalence check of that netlist
 against the RTL, the floorplan and scan check, and the early sign-off of both
-levels. It ends with a line `N passed, N failed`.
+levels. Steps that don't depend on each other run side by side, each on a
+fixed number of cores within `nproc`, and the test took about 14 minutes on
+15 cores. It ends with a line `N passed, N failed` and the wall time.
 
 Other targets of the Makefile:
 
@@ -135,7 +159,8 @@ Other targets of the Makefile:
 | `make tile-ir-sources`, `make top-ir-sources` | the IR feed points of each level's sign-off, from the finished tile and the top's settings |
 | `make reorder-proof` | the proof of the reorder buffer's output-queue bound |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each with the release bars, and the own checks |
+| `make count-top-buffers` | the cells that the top's stages added, by stage, kind and net group, and its hold buffers by endpoint |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each with the release bars, the own checks and the count of the top's added cells |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
