@@ -493,6 +493,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 7,891.8 um2 of top cells
      - ``make signoff`` from a fresh clone in 99 minutes: both levels SIGNOFF PASS with the release bars, every own check passes, nothing pending; signs release 1.1 off (``2026-12-21-clean-signoff-1.1.rst``)
+   * - CI, release 1.1
+     - 2026-12-21
+     - 59e6163
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores beside clean sign-off 3: 10 passed, 0 failed, in 29 min 46 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

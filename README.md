@@ -27,8 +27,8 @@ added cells. Both levels ended `SIGNOFF PASS`, every own check passed, and
 nothing is open: [signoff/pending](signoff/pending) is empty. The run took
 99 minutes and is recorded in
 [runs/2026-12-21-clean-signoff-1.1.rst](runs/2026-12-21-clean-signoff-1.1.rst).
-The commits after `59e6163` change only documents and run records, which the
-sign-off does not read.
+The commits after `59e6163` change only documents, run records and a log
+excerpt in `tools/logs/`, which the sign-off does not read.
 
 Release 1.1 keeps release 1.0's RTL, tile, die, column, channels, pin windows
 and power grid, and recovers area and power at the top: its routed top holds
