@@ -444,7 +444,9 @@ for the top into ``build/handoff/vaquita_dsu/``. Each target ends with a
 read-back step that reads the level's LEF, Liberty and netlist together and
 fails on any pin that they do not all share. Besides the views below, each
 folder holds ``LEVEL.sdc`` as the finish stage wrote it (the flow's
-constraints, with ``scan_en`` free), and the top's folder its DEF.
+constraints, with ``scan_en`` free, whose driving cells name the slow corner's
+library), and the top's folder its DEF. The read-back also reads the mode
+SDCs.
 
 .. list-table::
    :header-rows: 1

@@ -241,3 +241,34 @@ the simulator directly. The shift test failed on chain 0 (96 of 96 bits
 wrong), and the order test listed position 501 onwards as holding their own
 bits inverted (491 of 992 flops). The place stage's chain files were not
 run.
+
+Hand-off mode SDCs and the count of added cells
+-----------------------------------------------
+
+The view read-back now also reads each level's hand-off mode SDCs without the
+sign-off helper. On the top's finished build, with a copy of the ``func`` file
+that sources the helper (kept in ``SCRATCH``)::
+
+  make handoff-top THREADS=4 \
+    HANDOFF_TOP_SDCS="SCRATCH/vaquita_dsu.func.sdc build/handoff/vaquita_dsu/constraints/vaquita_dsu.shift.sdc"
+
+  check_views vaquita_dsu: func: SCRATCH/vaquita_dsu.func.sdc sources other files (source /opt/signoff/sdc.tcl)
+  check_views vaquita_dsu FAIL: faults 1; netlist 1010 ports, ... mode SDC func, shift
+  make: *** [Makefile:311: handoff-top] Error 1
+
+With the written files the same target gives ``check_views vaquita_dsu
+PASS``. On the tile, a missing mode file, a constraint on a port that does not
+exist (``issue_bogus``), a ``set_driving_cell`` bound to the slow library and
+a ``shift`` file without its clocks each failed the read-back in the same way
+(``cannot read``, ``port 'issue_bogus' not found``, ``not read: [ERROR
+STA-0115]``, ``3969 unclocked register/latch pins``).
+
+``scripts/count_repair_buffers.tcl`` now reads every stage of the top. It
+stopped on a layout folder without the clock tree stage's DEF, and on a route
+DEF with one hold buffer renamed::
+
+  count_repair_buffers: cannot read SCRATCH/bad_missing/vaquita_dsu/cts/vaquita_dsu.def
+  count_repair_buffers: FAIL
+
+  count_repair_buffers: route: buffer stray27375 (BUFx2_ASAP7_75t_R) has no name of the repair
+  count_repair_buffers: FAIL
