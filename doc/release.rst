@@ -37,8 +37,8 @@ What changed, and why:
 - The hand-off SDCs are written from the finished layout with the clock
   references resolved, so an integrator reads them without the sign-off
   command.
-- CI runs its independent steps side by side, in about 14 minutes instead of
-  25.
+- CI runs its independent steps side by side, in about 12 minutes instead of
+  25 on an idle machine.
 
 Figures of release 1.1 against release 1.0, each from its clean run. The
 figures not listed here are unchanged, because the tile is byte-identical and

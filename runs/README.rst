@@ -505,6 +505,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores beside clean sign-off 3: 10 passed, 0 failed, in 29 min 46 s
+   * - CI, idle
+     - 2026-12-21
+     - 2517457
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine of 15 cores: 10 passed, 0 failed, in 12 min 24 s (top function 744 s, tile function 650 s)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

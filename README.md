@@ -143,8 +143,8 @@ at both levels (lock, design, bench, mutants and coverage), the tile's flow from
 synthesis through global placement, the equivalence check of that netlist
 against the RTL, the floorplan and scan check, and the early sign-off of both
 levels. Steps that don't depend on each other run side by side, each on a
-fixed number of cores within `nproc`, and the test took about 14 minutes on
-15 cores. It ends with a line `N passed, N failed` and the wall time.
+fixed number of cores within `nproc`, and the test took about 12 minutes on
+15 idle cores. It ends with a line `N passed, N failed` and the wall time.
 
 Other targets of the Makefile:
 
