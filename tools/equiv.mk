@@ -16,30 +16,30 @@ equiv_list = [$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(foreach item
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with its inputs in in/ below it.
 # Only exit 0 passes: 1 is a difference and 2 means no answer in the budget.
-# equiv_rules LEVEL,TARGET,STAGE,RTL,BLACK_BOXES,MACRO_LIBS
+# equiv_rules LEVEL,TARGET,STAGE,RTL,BLACK_BOXES,MACRO_LIBS,FOLDER,SYNTH_DIR[,REGISTER_MAP]
 define equiv_rules
-$(OUT)/$(1)/equiv/inputs.sha: $(OUT)/$(1)/$(3)/inputs.sha FORCE
+$(7)/inputs.sha: $(OUT)/$(1)/$(3)/inputs.sha $(9) FORCE
 	@mkdir -p $$(@D)
-	@scripts/stamp $$@ $$< $(4) tools/equiv.mk tools/equiv/netlist.tcl tools/equiv/$(1).yaml -- $(EQUIV_WALL)
+	@scripts/stamp $$@ $$< $(4) $(9) tools/equiv.mk tools/equiv/netlist.tcl tools/equiv/$(1).yaml -- $(EQUIV_WALL)
 
-$(OUT)/$(1)/equiv/equivalent: $(OUT)/$(1)/equiv/inputs.sha | $(OUT)/$(1)/$(3)/$(1).odb
-	@echo "equivalence of $(1) ($(3)): $(OUT)/$(1)/equiv/run.log"
+$(7)/equivalent: $(7)/inputs.sha | $(OUT)/$(1)/$(3)/$(1).odb
+	@echo "equivalence of $(1) ($(3)): $(7)/run.log"
 	@test -n "$(EQUIV_LIBS)" || { echo "no cell libraries under $(PLATFORM_DIR)"; exit 1; }
-	@rm -rf $$@ $(OUT)/$(1)/equiv/in
-	@mkdir -p $(OUT)/$(1)/equiv/in
+	@rm -rf $$@ $(7)/in
+	@mkdir -p $(7)/in
 	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(6)) $(addprefix --blackbox ,$(5)) \
-	  --remove-port scan_out --threads $(THREADS) --findings $(OUT)/$(1)/equiv/in/ref.findings \
-	  -o $(OUT)/$(1)/equiv/in/ref.v $(4) > $(OUT)/$(1)/equiv/ref.log 2>&1 \
-	  || { tail -20 $(OUT)/$(1)/equiv/ref.log; exit 1; }
-	@INPUT_DB=$(OUT)/$(1)/$(3)/$(1).odb REMOVED_PORTS="scan_out*" NETLIST_OUT=$(OUT)/$(1)/equiv/in/net.v \
-	  $(PNR_RUN) tools/equiv/netlist.tcl > $(OUT)/$(1)/equiv/netlist.log 2>&1 \
-	  || { tail -20 $(OUT)/$(1)/equiv/netlist.log; exit 1; }
-	@cp -r $(OUT)/$(1)/synth/stages $(OUT)/$(1)/equiv/in/stages
+	  --remove-port scan_out --threads $(THREADS) --findings $(7)/in/ref.findings \
+	  -o $(7)/in/ref.v $(4) > $(7)/ref.log 2>&1 \
+	  || { tail -20 $(7)/ref.log; exit 1; }
+	@INPUT_DB=$(OUT)/$(1)/$(3)/$(1).odb REMOVED_PORTS="scan_out*" NETLIST_OUT=$(7)/in/net.v REGISTER_MAP="$(9)" \
+	  $(PNR_RUN) tools/equiv/netlist.tcl > $(7)/netlist.log 2>&1 \
+	  || { tail -20 $(7)/netlist.log; exit 1; }
+	@cp -r $(8)/stages $(7)/in/stages
 	@{ cat tools/equiv/$(1).yaml; \
 	  echo "liberty_files: $$(call equiv_list,$(EQUIV_LIBS) $(realpath $(6)))"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(OUT)/$(1)/equiv/job.yaml
-	@cd $$$$(realpath $(OUT)/$(1)/equiv) || exit 1; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; } > $(7)/job.yaml
+	@cd $$$$(realpath $(7)) || exit 1; \
 	  start=$$$$(date +%s); \
 	  $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; \
@@ -50,9 +50,9 @@ $(OUT)/$(1)/equiv/equivalent: $(OUT)/$(1)/equiv/inputs.sha | $(OUT)/$(1)/$(3)/$(
 	  if [ $$$$status -ne 0 ]; then grep diagnosis run.log | cut -c1-300 | head -8; exit 1; fi; \
 	  echo "$$$$verdict" > equivalent
 
-$(2): $(OUT)/$(1)/equiv/equivalent
+$(2): $(7)/equivalent
 .PHONY: $(2)
 endef
 
-$(eval $(call equiv_rules,$(TILE),equiv-tile,gpl,$(TILE_RTL),,))
-$(eval $(call equiv_rules,$(TOP),equiv-top,place,$(TOP_RTL),$(TILE),$(SRAM_LIB)))
+$(eval $(call equiv_rules,$(TILE),equiv-tile,gpl,$(TILE_RTL),,,$(OUT)/$(TILE)/equiv,$(OUT)/$(TILE)/synth))
+$(eval $(call equiv_rules,$(TOP),equiv-top,place,$(TOP_RTL),$(TILE),$(SRAM_LIB),$(OUT)/$(TOP)/equiv,$(OUT)/$(TOP)/synth))
