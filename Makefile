@@ -321,25 +321,30 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 -include model/model.mk tb/tb.mk
 -include tools/equiv.mk scripts/checks.mk
 -include scripts/own.mk
+-include eco/eco.mk
 
-# Sign-off of every level from a clean checkout: both levels to GDS and their
-# hand-off views, the whole sign-off run of the tile and then of the top, the
-# project's own checks on the finished layouts, and the count of the cells
-# that the top's stages added. Every step runs even when
-# an earlier one fails, and the target fails if any did. The runs apply the
-# release bars, so an open item fails them instead of leaving them open.
+# Sign-off of every level from a clean checkout: the tile, the base top of
+# release 1.1 and the ECO'd top of release 1.2 to GDS and their hand-off
+# views, the whole sign-off run of each in turn, the project's own checks on
+# the finished layouts, and the count of the cells that the top's stages
+# added. Every step runs even when an earlier one fails, and the target fails
+# if any did. The runs apply the release bars, so an open item fails them
+# instead of leaving them open.
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= --release
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory handoff-tile handoff-top || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory handoff-tile handoff-top handoff-eco || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory check-tile-ir-sources || failed="$$failed tile-ir-sources"; \
 	$(MAKE) --no-print-directory check-top-ir-sources || failed="$$failed top-ir-sources"; \
 	signoff run signoff/$(TILE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
+	  || failed="$$failed $(TOP)_eco"; \
 	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory count-top-buffers || failed="$$failed count-top-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
