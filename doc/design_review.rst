@@ -67,6 +67,34 @@ the requirements.
      - a written 0 is stored and read back as 1
      - bench ``+test=registers``: 0 written while that core has requests waiting
 
+Release 1.2 adds the ``TILE_BUSY`` register to the routed top of release 1.1
+by a functional ECO. Its plan was reviewed in the same way before the ECO was
+written, and two faults were found, E1 and E2 below. The disable-and-drain
+procedure, each reset alone in the core domain, the cell goal and the
+constraints were worked through and held. The procedure keeps three
+``cfg_clk`` cycles of margin with the slowest resolution of both
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - the planned ``[frozen]`` table keeps ports, pins, pin order, outline and placement and lists the clock tree's new sinks under ``except``. Placement compares only the start DEF's cells, so the 36 new flops match no change, and an ``except`` name that matches no change fails the check
+     - medium
+     - ``clock_tree`` is kept too, so that the new sinks are real changes to list, and the removed cells stay under ``except`` with their reason
+     - the ECO's sign-off run: ``frozen`` passes with the ``except`` list of ``signoff/vaquita_dsu_eco.toml``, and failed with the list left out (removed cells under placement, new sinks under the clock tree)
+   * - E2
+     - ``TILE_BUSY`` reads 0 for a busy tile in the first access after a register-domain reset: with synchronizers that reset to 0, an access in the first cycle after release loads its word while stage 2 still holds 0, which is the unsafe answer
+     - medium
+     - the twelve synchronizers reset to 1, so ``TILE_BUSY`` reads 0xFFF until the second ``cfg_clk`` edge after release, as ``interface.rst`` states
+     - the ECO's bench, ``+test=cfg_reset``: ``cfg_rst_n`` alone in mid-traffic with loaded tiles, a read in the first cycle after release (0xFFF) and the reads after it; it failed with the synchronizers reset to 0 (``runs/2026-12-21-eco-tile-busy.rst``)
+
 Two notes from the review bind the design without being faults. A tile's
 enable only stops new issue to it, and never stops or gates a tile that holds
 elements, since that would stall every core's in-order drain. The 29-cycle

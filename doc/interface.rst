@@ -176,7 +176,12 @@ Address    Register         Access  Reset        Fields
 ``0x04``   ``TILE_ENABLE``  RW      0x00000FFF   11:0 one bit a tile, 1 enabled
 ``0x08``   ``ISSUE_SHARE``  RW      0x00001111   4 bits a core, core 0 in 3:0 to core 3 in 15:12
 ``0x0C``   ``STATUS``       RO      see below    0 core domain running, 1 update pending
+``0x10``   ``TILE_BUSY``    RO      0x00000FFF   11:0 one bit a tile, 1 while the tile holds an element
 =========  ===============  ======  ===========  ===========================================
+
+``TILE_BUSY`` exists from release 1.2, which adds it to the routed top of
+release 1.1 by a functional ECO. In release 1.1 address ``0x10`` is unmapped
+and reads as 0.
 
 Bits that the table does not name read as 0 and ignore writes.
 
@@ -201,6 +206,17 @@ Bits that the table does not name read as 0 and ignore writes.
   synchronizer, so it follows the core domain by a few ``cfg_clk`` cycles. Bit 1 is 1 from a write to ``TILE_ENABLE`` or
   ``ISSUE_SHARE`` until that value is in use in the core domain.
 
+``TILE_BUSY``
+  Bit t is 1 while tile t holds an element: from the cycle after an element is
+  issued to it until the cycle after its last element has been returned to the
+  top and its credit given back (the credit count is 8 again). The core domain
+  registers ``credit != 8`` for each tile every cycle, and each bit crosses to
+  the register domain through a two-stage synchronizer of its own. A read
+  therefore shows each tile as it was one core cycle and two to three
+  ``cfg_clk`` cycles before the access, and the twelve bits may come from
+  different core cycles. The order between a read and an element's issue or
+  return that falls within that lag is free.
+
 Settings crossing
 ~~~~~~~~~~~~~~~~~
 
@@ -211,6 +227,26 @@ within about 60 ns of the write (two round trips), when ``STATUS`` bit 1
 falls. Elements scheduled before that use the old value, so the order between a
 write and elements issued in the same interval is free. Software that must know
 a tile is idle of new work polls ``STATUS`` bit 1 after the write.
+
+Disabling and draining a tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, software takes tile t out of use as follows:
+
+1. Write ``TILE_ENABLE`` with bit t at 0.
+2. Read ``STATUS`` until bit 1 is 0.
+3. Read ``TILE_BUSY`` until bit t is 0.
+
+From then on tile t holds no element and receives none until its bit in
+``TILE_ENABLE`` is set again. This holds exactly, with no delay to add.
+An element may still be issued to the tile in the last core cycle before the
+new setting is in use. Its credit is taken at the edge that loads the new
+setting, and ``busy[t]`` rises one core cycle later, while the acknowledge
+that ends ``STATUS`` bit 1 still has a synchronizer of the same depth to
+cross. With the slowest resolution of both synchronizers, ``TILE_BUSY`` bit t
+is 1 at least three ``cfg_clk`` cycles before the ``STATUS`` read that returns
+bit 1 at 0 can complete, so a ``TILE_BUSY`` read that starts after that
+``STATUS`` read always sees the element.
 
 Resets
 ------
@@ -231,12 +267,20 @@ Core-domain reset
   current settings from the register domain, or the reset values if the
   register domain is itself in reset, and at least eight cycles have passed.
   A request in the first cycle that ``req<n>_ready`` is 1 is taken normally.
+  ``TILE_BUSY`` falls to 0 for every tile once the reset has taken effect and
+  crossed, within three ``cfg_clk`` cycles and one core cycle, and stays 0
+  until an element is issued after release.
 
 Register-domain reset
   The registers return to their reset values and ``cfg_ack`` stays 0. The core
   domain keeps running with the settings it holds. Once the register domain is
   out of reset, its reset values cross and replace them. An access in the first
-  cycle after release is taken normally.
+  cycle after release is taken normally. ``TILE_BUSY`` reads 0x00000FFF
+  from the edge at which the reset takes effect until the second ``cfg_clk``
+  edge after release, so a read in that window shows every tile as busy rather
+  than a loaded tile as idle. An access in the first cycle after release loads
+  its read word at the first edge and returns 0x00000FFF. From the second edge
+  on, each bit follows its tile again.
 
 Scan
 ----

@@ -245,6 +245,54 @@ tile's chains are stitched by location after placement. The top's are
 stitched after its clock tree, with the flops of one clock leaf in a row, so
 that a link between two flops of one leaf needs no hold buffer.
 
+Tile busy status (release 1.2)
+------------------------------
+
+Release 1.2 adds one read-only register, ``TILE_BUSY`` at ``0x10``, so that
+software that disables a tile can tell when the tile has finished what it
+holds (``interface.rst`` gives the register and the procedure). In the core
+domain a flop per tile, ``tile_busy[t]``, loads ``credit[t] != 8`` every cycle
+and is cleared by the core reset. Each bit crosses to the register domain
+through its own ``dsu_sync`` (``g_busy[t].u_busy_sync``), whose two flops
+reset to 1, and the read mux of ``dsu_regs`` returns the twelve bits. That is
+12 core-domain flops, 24 synchronizer flops, twelve compares and one more word
+in the read mux.
+
+The change is made as a functional ECO on the routed top of release 1.1, as it
+would be after sign-off, and the tile does not change. ``rtl/``, the flow's
+scripts, settings and constraints stay as released, so ``make`` rebuilds the
+1.1 top unchanged. The RTL and bench changes are patches (``eco/rtl.patch``
+and ``eco/tb.patch``) that make applies to copies under ``build/``. The ECO
+itself is a scripted stage on the finished 1.1 database (``flow/eco/``):
+
+1. ``logic``: the patched RTL is synthesized by the project's synthesis script
+   into a folder of its own. Registers are matched to the base by name; the
+   inputs of registers whose next state reads a new register are the changed
+   ones. Their fan-in cones are taken into the database under new names, with
+   their inputs joined to the base's nets (or a buffered copy of them near the
+   cone), and where the base already inverts a register's output, that
+   inverter is used. Gates left driving nothing are swept. New flops are the
+   kit's scan flops, as the base's are after its floorplan.
+2. ``place``: each new cell starts at the register of its cone, in the column
+   beside the credit counters and the register block, and is legalized with
+   every base cell locked. Each new flop joins the clock leaf of the nearest
+   base flop on its clock, and the flops go into the scan chain of their
+   clock ahead of the nearest base flop of that chain: the busy flops on a
+   core chain, the synchronizers on chain 4, so no chain ends on a
+   synchronizer's first stage. The chain file is written again.
+3. ``route``: repair at the slow and fast corners with the base cells kept as
+   they are, then incremental global and detailed routing of every net on an
+   added cell.
+4. ``finish``: the top's own finish script (fill, parasitics, netlist, chain
+   file, merged GDS), followed by the views and mode SDCs as for the base.
+
+The ECO'd top has its own sign-off configuration,
+``signoff/vaquita_dsu_eco.toml``, with the top's limits, the patched RTL and
+bench, the twelve new crossings and a ``[frozen]`` table against the base's
+finish DEF, which keeps ports, pins, pin order, outline, placement and the
+clock tree, less the cells that the ECO removes and the tree's new sinks. Its
+own goals are no base cell moved and at most 400 cells added.
+
 Floorplan
 ---------
 
