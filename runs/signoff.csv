@@ -34,3 +34,21 @@ vaquita_dsu,setup_slack_ns,0.113483
 vaquita_dsu,synth_cells,29731
 vaquita_dsu,timed_endpoints,58808
 vaquita_dsu,wire_length_um,831949
+vaquita_dsu_eco,bench_b16_latency_cycles,21
+vaquita_dsu_eco,bench_b32_latency_cycles,28
+vaquita_dsu_eco,bench_b64_latency_cycles,42
+vaquita_dsu_eco,bench_b64_results_per_cycle,1.655
+vaquita_dsu_eco,bench_settings_update_ns,40.1
+vaquita_dsu_eco,cell_area_um2,7916.42
+vaquita_dsu_eco,core_area_um2,102195
+vaquita_dsu_eco,die_area_um2,102195
+vaquita_dsu_eco,excepted_endpoints,176
+vaquita_dsu_eco,exceptions,6
+vaquita_dsu_eco,hold_slack_ns,0.011717
+vaquita_dsu_eco,max_delays_ns,1.111
+vaquita_dsu_eco,period_ns,1.111
+vaquita_dsu_eco,power_mw,115.961
+vaquita_dsu_eco,setup_slack_ns,0.113582
+vaquita_dsu_eco,synth_cells,29964
+vaquita_dsu_eco,timed_endpoints,58952
+vaquita_dsu_eco,wire_length_um,835773
