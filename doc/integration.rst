@@ -18,6 +18,24 @@ Its tile is byte-identical to that of release 1.0, and its top to that of
 the run "top record", whose figures ``runs/signoff.csv`` holds. Coordinates are
 in um from the block's south-west corner.
 
+The ECO'd top of release 1.2
+----------------------------
+
+Release 1.2 adds the read-only register ``TILE_BUSY`` (``0x10``) to the
+routed top of release 1.1 by a functional ECO, and the ECO'd top is the block
+that it hands off, in ``build/handoff/vaquita_dsu_eco/`` (``make
+handoff-eco``), with the same files as the base top's folder. Its pins, pin
+order, outline, power grid and clock tree, and the place of every cell of the
+base, are release 1.1's, as sign-off's frozen check of the ECO confirms, and
+its LEF is byte-identical to the base's. Its GDS, DEF, netlist, SPEF,
+Liberty, mode SDCs and chain file are its own. The ECO's 36 flops and 161
+other cells stand in the column beside the credit counters and the register
+block (``doc/images/eco_column.png``). Software uses the register to drain a
+tile that it has disabled (*Vaquita-DSU interface*, section Disabling and
+draining a tile). Every other figure of this page holds for the ECO'd top
+too, except for the scan chains (see Scan) and those that the run record
+``runs/2026-12-21-eco-tile-busy.rst`` gives for it.
+
 Outline
 -------
 
@@ -421,6 +439,11 @@ Chain    Clock        Flops                                     Total
 4        ``cfg_clk``  96 in the top                             96
 =======  ===========  ========================================  ======
 
+In the ECO'd top of release 1.2, chain 1 holds the twelve new ``clk`` flops
+too (3,219 in the top, 15,123 in all) and chain 4 the 24 new synchronizer
+flops (120 in all). The scan shift simulation passed all five chains of the
+ECO'd top.
+
 The kit's scan flops shift through an inverting output, so a chain may invert
 what it shifts. The chain file gives each chain's order and inversion.
 
@@ -558,3 +581,8 @@ that remain are these:
   adds (``runs/2026-12-21-top-buffer-recovery.rst``).
 - The project's own floorplan check does not catch overlapping macros, which
   sign-off's placement check does (``runs/2026-12-21-own-check-failures.rst``).
+- The equivalence check of the ECO'd top against the patched RTL renames one
+  register in its copy of the layout netlist, because the patched RTL's
+  synthesis named that register's flop otherwise (see ``tools/README.rst``).
+  Sign-off's own equivalence and RTL checks of the ECO'd top need no such
+  map.

@@ -193,8 +193,65 @@ The top's own power is the block's less the tiles and SRAMs
 from 9.7 to 6.9 mW, while the clock part rose from 4.7 to 5.2 mW with 106 more
 clock tree buffers. The flat setup figure is now the tile's own worst path;
 the top's worst port path in flat timing is +125.6 ps. The wire length grew
-by 5%: M6 and M7 carry 70,000 um more and M2 to M5 29,000 um less, which we
-did not trace further.
+by 5%: M6 and M7 carry 70,000 um more and M2 to M5 29,000 um less.
+
+Where the wire went
+-------------------
+
+We traced the growth later, during release 1.2, on a rebuild of release 1.0
+(commit ``170879d``) and the base top of release 1.2's build, whose routed
+wire length is release 1.1's to the micron (831,949 um). The routed wire of
+every net in the two finish DEFs was summed by layer and grouped by the
+signal that it carries, through buffers and inverters back to the driver.
+Three causes account for it, and the router's layer choice is not one of
+them: the route adjustments, routing layers and wire estimates are the same
+in both releases, and nets of a given length use M6 and M7 less in 1.1 than
+in 1.0 (96% of the nets of 80 to 160 um in 1.0, 80% in 1.1).
+
+The first cause is our own: the port buffers' planned rows in the top's
+placement. The rows spread each channel's buffers over the whole 75.6 um of
+its reach, so the last buffers stand 63 to 74 um from the edge, and the
+result ports, which sort last, take the deepest rows. Their registers stay
+near the die edge, so each output runs down the channel on M7 and back up.
+The core ports' pin-to-buffer nets grew from 30,400 to 48,600 um, and the
+result signals by 15,000 um in all. The second is the issue buses
+(+22,100 um, +32,600 um on M6 and M7): without the crosstalk cures, repair
+splits each bus's six-tile fanout near its driver, so branches cross the same
+tiles side by side, where 1.0 chained one buffer at each tile's pins. Their
+shortest trees are unchanged. The third is that 12,348 fewer nets, with no
+buffers for wire length, are longer, and longer nets climb to M6 and M7 (about
+12,000 um more there for column logic, SRAM pins, scan enable and reset, with
+little change in their totals). The return buses fell by 11,500 um, because
+their repeaters now stand in the row channel. The top's scan chains also end
+far from their west ports (about 400 um for each chain's last link), and
+tile 11's links to the column keep repeaters placed before the chains were
+stitched.
+
+=====================  ==========  ==========  ==========  ==========
+Signals                1.0 (um)    1.1 (um)    M2 to M5    M6 and M7
+=====================  ==========  ==========  ==========  ==========
+core requests          130,450     139,364     -11,042     +19,955
+core results           60,687      75,654      -890        +15,857
+issue buses            121,720     143,866     -10,444     +32,591
+return buses           143,197     131,721     +2,206      -13,681
+column logic           229,924     235,803     -869        +6,747
+others                 105,034     105,541     -8,112      +8,618
+all                    791,012     831,949     -29,151     +70,087
+=====================  ==========  ==========  ==========  ==========
+
+The port buffer rows are a setting of the top's flow, but release 1.2 must
+rebuild release 1.1's top unchanged, so the fix waits for a later job. Two
+scratch rebuilds of 1.1 with a changed placement script, which went through
+no sign-off check, show its size. With the output ports' buffers on the top
+rows, one row apart, and the inputs below them, the top routed with
+797,981 um (-34,000 um), setup +102.0 ps and hold +12.7 ps at the flow's own
+check. With each port also buffered in the channel on the column's side of
+its pin, it routed with 774,412 um (-57,500 um), but with one global-route
+overflow in the column and hold at +5.0 ps, under the flow's 10 ps margin.
+Planned repeaters for the issue buses and scan chains that end near their
+ports were not tried. The issue buses' wire swung by 5,700 um between the two
+rebuilds, which did not touch them, so such a change must be judged over
+several runs.
 
 Not checked
 -----------

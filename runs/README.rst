@@ -517,9 +517,94 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine of 15 cores: 10 passed, 0 failed, in 12 min 24 s (top function 744 s, tile function 650 s)
+   * - wire trace
+     - 2026-12-21
+     - 170879d and 59e6163, rebuilt
+     - top
+     - route
+     - +117.0 (1.1), +102.0 and +109.2 (trials)
+     - 0
+     - +12.0, +12.7, +5.0
+     - 0, 0, 1
+     - 0
+     - 831,949 um of wire (1.1), 797,981 and 774,412 um (trials)
+     - the 5% wire growth from 1.0 to 1.1 traced to its signals: port buffer rows, issue buses without the cures, longer nets; two scratch placements of the port buffers, not signed off (``2026-12-21-top-buffer-recovery.rst``)
+   * - base rebuild 1.2
+     - 2026-12-21
+     - 59e6163 and efa85dc plus work
+     - tile and top
+     - finish
+     - +117.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 7,891.8 um2 of top cells
+     - both levels built from release 1.1's commit in a clone and from this job's checkout at eight threads: tile views, GDS, DEF, netlist and SPEF and the top's finish DEF, GDS, netlist, SPEF, LEF and Liberty byte-identical (``2026-12-21-eco-tile-busy.rst``)
+   * - ECO try 1
+     - 2026-12-21
+     - efa85dc plus the ECO's first scripts
+     - top (ECO)
+     - sign-off, part
+     -
+     -
+     -
+     - 0
+     - 0
+     - 221 cells added, 17 removed, 0 moved
+     - frozen FAIL without its ``except`` list (17 removed cells, 36 new clock sinks), as review finding E1 predicts; equiv, crossings, structure, placement and routing pass
+   * - ECO try 2
+     - 2026-12-21
+     - efa85dc plus the ECO's scripts
+     - top (ECO)
+     - sign-off, bench left out
+     - +113.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 221 cells added, 7,918.3 um2 of cells, 115.96 mW
+     - 24 checks pass, frozen with its ``except`` list among them; goals fail only for the bench figures, whose run was left out. Repair had put 21 hold buffers on the base's own paths, so it now works on the touched nets alone
+   * - tile 1.2 build
+     - 2026-12-21
+     - 8f8d51c
+     - tile
+     - sign-off
+     - +80.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - the tile of release 1.1, rebuilt
+     - SIGNOFF PASS (28 passed, record 19 of 19), for the ECO's check of its macro's level
+   * - ECO record
+     - 2026-12-21
+     - 8f8d51c
+     - top (ECO)
+     - sign-off
+     - +113.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 197 cells added, 17 removed, 0 moved, 427 nets rerouted; 7,916.4 um2 of cells, 115.96 mW
+     - SIGNOFF PASS (30 passed) in 71 min at ``-j 8`` with ``--record``, which wrote the ECO's figures to ``signoff.csv``; the own checks that read the top pass on the ECO'd top (``2026-12-21-eco-tile-busy.rst``)
+   * - CI, ECO
+     - 2026-12-21
+     - 8f8d51c
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores beside the ECO's runs: 11 passed (the ECO's function step among them, 922 s), 0 failed, in 48 min 20 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
 come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
 from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from "clean
-sign-off 3".
+sign-off 3". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
+"ECO record", with the cells that the ECO added highlighted.

@@ -16,6 +16,33 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
+## Release 1.2, in preparation
+
+Release 1.2 adds one read-only register, `TILE_BUSY` at `0x10`, which shows
+the tiles that still hold elements, so that software can drain a tile that
+it has disabled ([doc/interface.rst](doc/interface.rst)). It is added by a
+functional ECO on the routed top of release 1.1: the RTL and bench changes
+are patches in `eco/`, which make applies to copies, and the ECO is a scripted
+stage on the finished 1.1 database (`flow/eco/`), with its own sign-off
+configuration, `signoff/vaquita_dsu_eco.toml`
+([runs/2026-12-21-eco-tile-busy.rst](runs/2026-12-21-eco-tile-busy.rst)).
+`rtl/`, `tb/` and the flow of both levels are as released in 1.1, and the
+base top that they build is byte-identical to release 1.1's.
+
+The ECO adds 197 cells (36 flops) and removes 17, moves none of the base's,
+and leaves the top's slack, power and IR drop as they were. A whole sign-off
+of the ECO's configuration on a development build of commit `8f8d51c` ended
+`SIGNOFF PASS` (run "ECO record", which wrote its figures to
+`runs/signoff.csv`), after a whole run of the tile had passed on the same
+build, and the own checks that read the top pass on the ECO'd top. The
+patched bench shows the drain procedure with elements issued in the last
+cycle before the new setting is captured.
+
+Release 1.2 is not declared yet: no commit has had the clean `make signoff`
+that builds and signs off the tile, the base top and the ECO'd top together
+with the release bars, and that run is the open item. Until then the signed-off
+release is 1.1, below.
+
 ## Release 1.1
 
 Release 1.1 is commit `59e6163`. It was signed off by one `make signoff` from
@@ -160,7 +187,11 @@ Other targets of the Makefile:
 | `make reorder-proof` | the proof of the reorder buffer's output-queue bound |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make count-top-buffers` | the cells that the top's stages added, by stage, kind and net group, and its hold buffers by endpoint |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each with the release bars, the own checks and the count of the top's added cells |
+| `make eco-sources`, `make eco-bench` | the patched copies of the RTL and bench of release 1.2 in `build/vaquita_dsu/eco_src/`, and every run of the patched bench |
+| `make eco-finish handoff-eco` | the ECO of release 1.2 on the finished base top (stages `eco_logic`, `eco_place`, `eco_route`, `eco_finish`), and the ECO'd top's hand-off views in `build/handoff/vaquita_dsu_eco/` |
+| `make equiv-eco`, `make eco-own-checks` | the ECO'd top's layout netlist against the patched RTL, and the own checks that read the top, run on the ECO'd top |
+| `make eco-paths`, `make eco-picture` | the worst paths through the ECO's cells at SS and FF, and a picture of the column with them highlighted |
+| `make signoff` | the tile, the base top and the ECO'd top from a clean checkout to GDS, the whole sign-off of each with the release bars, the own checks and the count of the top's added cells |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
