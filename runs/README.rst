@@ -601,6 +601,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores beside the ECO's runs: 11 passed (the ECO's function step among them, 922 s), 0 failed, in 48 min 20 s
+   * - CI, idle, ECO
+     - 2026-12-21
+     - 3e0e9a7
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine of 15 cores, five cores for each function step: 11 passed, 0 failed, in 17 min 32 s (ECO function 975 s, top function 866 s, tile function 640 s)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

@@ -158,8 +158,11 @@ four threads), and
 
     make signoff THREADS=8 SIGNOFF_CORES=8
 
-does the same from a clean build folder and then runs the whole sign-off of
-both levels and the own checks (about 99 minutes).
+does the same from a clean build folder, with the ECO'd top of release 1.2
+in `build/handoff/vaquita_dsu_eco/`, and then runs the whole sign-off of the
+tile, the base top and the ECO'd top and the own checks (99 minutes for
+release 1.1's two levels; the ECO'd top's sign-off took 71 minutes more in
+run "ECO record").
 
 The test command, which CI runs, is
 
@@ -169,9 +172,10 @@ It runs the digit-selection and output-queue proofs, the function checks of the 
 at both levels (lock, design, bench, mutants and coverage), the tile's flow from
 synthesis through global placement, the equivalence check of that netlist
 against the RTL, the floorplan and scan check, and the early sign-off of both
-levels. Steps that don't depend on each other run side by side, each on a
-fixed number of cores within `nproc`, and the test took about 12 minutes on
-15 idle cores. It ends with a line `N passed, N failed` and the wall time.
+levels, and the same function checks of the ECO'd top of release 1.2 on the
+patched RTL and bench. Steps that don't depend on each other run side by
+side, each on a fixed number of cores within `nproc`, and the test took
+17 min 32 s on 15 idle cores. It ends with a line `N passed, N failed` and the wall time.
 
 Other targets of the Makefile:
 
