@@ -32,6 +32,17 @@ File                                   SHA-256
 ``vaquita_dsu/finish/vaquita_dsu.gds`` 30d71721341410ad
 =====================================  ==================
 
+The ECO rebuilds unchanged
+--------------------------
+
+A fresh clone of commit ``3e0e9a7`` with ``build/`` linked to an empty folder
+built the tile, the base top and the ECO'd top with their hand-off views by
+``make handoff-tile handoff-top handoff-eco THREADS=8`` in 10 min 21 s. Every
+file of the ECO's stages (the patched netlist, the DEF of each stage, the
+finish GDS, netlist, SPEF and chain file) and of its hand-off folder is
+byte-identical to those of the build that run "ECO record" signed off, and
+the ECO'd top's LEF is byte-identical to the base top's.
+
 How the cones were taken in
 ---------------------------
 
