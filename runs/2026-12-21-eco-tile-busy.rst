@@ -143,6 +143,12 @@ command takes ``--release`` and ``--record`` only apart::
   PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS vaquita_dsu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+A second whole run on the same build, with ``--release`` (run "ECO release
+bars"), ended ``SIGNOFF PASS vaquita_dsu_eco: 31 passed`` in 66 min 35 s, its
+record check finding all 20 figures equal to the recorded ones. Neither run is
+the release run, which ``make signoff`` makes from a clean checkout with the
+tile and the base top.
+
 The own checks that read the top ran on the ECO'd top, its sign-off reports
 and the patched RTL (``make eco-own-checks``): SLVT share, the scan shift and
 chain order through all five chains, the four-state reset simulation of the

@@ -567,7 +567,7 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 24 checks pass, frozen with its ``except`` list among them; goals fail only for the bench figures, whose run was left out. Repair had put 21 hold buffers on the base's own paths, so it now works on the touched nets alone
    * - tile 1.2 build
      - 2026-12-21
-     - 8f8d51c
+     - efa85dc's tile, unchanged since
      - tile
      - sign-off
      - +80.9
@@ -613,6 +613,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME on an otherwise idle machine of 15 cores, five cores for each function step: 11 passed, 0 failed, in 17 min 32 s (ECO function 975 s, top function 866 s, tile function 640 s)
+   * - ECO release bars
+     - 2026-12-21
+     - 8387563 (ECO as in 8f8d51c)
+     - top (ECO)
+     - sign-off
+     - +113.6
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 197 cells added, 0 moved
+     - the whole sign-off of the ECO's configuration with ``--release`` on the build of "ECO record": SIGNOFF PASS (31 passed, record 20 of 20) in 67 min at ``-j 8``; not the release run, which must come from a clean checkout with the tile and the base top
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

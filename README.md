@@ -34,9 +34,10 @@ and leaves the top's slack, power and IR drop as they were. A whole sign-off
 of the ECO's configuration on a development build of commit `8f8d51c` ended
 `SIGNOFF PASS` (run "ECO record", which wrote its figures to
 `runs/signoff.csv`), after a whole run of the tile had passed on the same
-build, and the own checks that read the top pass on the ECO'd top. The
-patched bench shows the drain procedure with elements issued in the last
-cycle before the new setting is captured.
+build, and so did a second whole run with the release bars (run "ECO
+release bars", record 20 of 20). The own checks that read the top pass on the
+ECO'd top. The patched bench shows the drain procedure with elements issued
+in the last cycle before the new setting is captured.
 
 Release 1.2 is not declared yet: no commit has had the clean `make signoff`
 that builds and signs off the tile, the base top and the ECO'd top together
