@@ -625,10 +625,34 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 197 cells added, 0 moved
      - the whole sign-off of the ECO's configuration with ``--release`` on the build of "ECO record": SIGNOFF PASS (31 passed, record 20 of 20) in 67 min at ``-j 8``; not the release run, which must come from a clean checkout with the tile and the base top
+   * - clean sign-off 4
+     - 2026-12-21
+     - 2ffdb92
+     - tile, top and top (ECO)
+     - sign-off
+     - +80.9 (tile), +113.5 (top), +113.6 (ECO)
+     - 0
+     - +9.2 (tile), +11.7 (top), +11.7 (ECO)
+     - 0
+     - 0
+     - 7,916.4 um2 of ECO'd top cells, 197 added, 0 moved
+     - ``make signoff`` from a fresh clone in 182 minutes: tile, base top and ECO'd top SIGNOFF PASS with the release bars, every own check passes on the tile and both tops, nothing pending; lock compared in the ECO'd top's run and by lock-only runs of the other two; the tile's views and the base top's DEF and GDS byte-identical to release 1.1's; signs release 1.2 off (``2026-12-21-clean-signoff-1.2.rst``)
+   * - CI, release 1.2
+     - 2026-12-21
+     - 2ffdb92
+     - tile and top
+     - gpl (tile), synthesis (top)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores at low priority beside clean sign-off 4: 11 passed, 0 failed, in 52 min 39 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
 come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
-from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from "clean
-sign-off 3". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
+from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from the ECO'd
+top of "clean sign-off 4". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
 "ECO record", with the cells that the ECO added highlighted.
