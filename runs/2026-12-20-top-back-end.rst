@@ -14,7 +14,7 @@ Stage      Cells   Cell area  Setup   Setup   Hold    Hold    Time
                    (um2)      SS      FF      SS      FF      (s)
 =========  ======  =========  ======  ======  ======  ======  ======
 place      47,408  8,832.2    +52.6                           76
-cts        47,368  9,004.3    +56.7    +290.8  +25.8   +10.0   63
+cts        47,368  9,004.3    +56.7   +290.8  +25.8   +10.0   63
 route      56,241  9,776.4    +114.6  +298.0  +29.5   +10.5   90
 finish     56,241  9,776.4    +114.6  +298.0  +29.5   +10.5   54
 =========  ======  =========  ======  ======  ======  ======  ======

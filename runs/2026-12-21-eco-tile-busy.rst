@@ -20,17 +20,17 @@ byte: the tile's LEF, Liberty at three corners, GDS, DEF, netlist and SPEF,
 and the top's finish DEF, GDS, netlist, SPEF, LEF and slow Liberty. Their
 SHA-256 sums begin:
 
-=====================================  ==================
-File                                   SHA-256
-=====================================  ==================
-``dsu_tile/abstract/dsu_tile.lef``     8ce77406850a321d
-``dsu_tile/abstract/dsu_tile_ss.lib``  17707c23d5d462f8
-``dsu_tile/abstract/dsu_tile_tt.lib``  9b5cc08c67d07e02
-``dsu_tile/abstract/dsu_tile_ff.lib``  5631d7c910a213c9
-``dsu_tile/finish/dsu_tile.gds``       166a589aa4ac751a
-``vaquita_dsu/finish/vaquita_dsu.def`` 788e02da71d450b3
-``vaquita_dsu/finish/vaquita_dsu.gds`` 30d71721341410ad
-=====================================  ==================
+======================================  ==================
+File                                    SHA-256
+======================================  ==================
+``dsu_tile/abstract/dsu_tile.lef``      8ce77406850a321d
+``dsu_tile/abstract/dsu_tile_ss.lib``   17707c23d5d462f8
+``dsu_tile/abstract/dsu_tile_tt.lib``   9b5cc08c67d07e02
+``dsu_tile/abstract/dsu_tile_ff.lib``   5631d7c910a213c9
+``dsu_tile/finish/dsu_tile.gds``        166a589aa4ac751a
+``vaquita_dsu/finish/vaquita_dsu.def``  788e02da71d450b3
+``vaquita_dsu/finish/vaquita_dsu.gds``  30d71721341410ad
+======================================  ==================
 
 The ECO rebuilds unchanged
 --------------------------
@@ -189,16 +189,15 @@ From ``make eco-paths`` (extracted parasitics, ``func`` constraints as the
 flow reads them, one corner a session), the worst path through an added cell
 in each group:
 
-============================================  ==========  ==========
-Path group, endpoint                          SS (ps)     FF (ps)
-============================================  ==========  ==========
-setup, ``cfg_clk``: ``u_regs.rdata_q[0]``     +1,268.6    +1,698.1
-setup, ``clk``: ``u_tile_2/scan_en``, through +554.2      +611.6
-a new slew buffer
-setup, ``scan_en`` into a synchronizer's SE   +307.6      +462.2
-hold, ``cfg_clk``: a synchronizer's SI        +77.1       +28.4
-hold, ``clk``: ``tile_busy[2]``'s SI          +95.8       +37.0
-============================================  ==========  ==========
+==================================================================  ==========  ==========
+Path group, endpoint                                                SS (ps)     FF (ps)
+==================================================================  ==========  ==========
+setup, ``cfg_clk``: ``u_regs.rdata_q[0]``                           +1,268.6    +1,698.1
+setup, ``clk``: ``u_tile_2/scan_en``, through a new slew buffer     +554.2      +611.6
+setup, ``scan_en`` into a synchronizer's SE                         +307.6      +462.2
+hold, ``cfg_clk``: a synchronizer's SI                              +77.1       +28.4
+hold, ``clk``: ``tile_busy[2]``'s SI                                +95.8       +37.0
+==================================================================  ==========  ==========
 
 The paths into the busy flops and from them into the synchronizers' first
 stages have more slack than these. The latter cross from ``clk`` to
