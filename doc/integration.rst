@@ -11,12 +11,14 @@ specified in *Vaquita-DSU interface* (``interface.rst``), and how the block is
 built in *Vaquita-DSU specification* (``spec.rst``).
 
 Each figure below names the run that made it, as listed in
-``runs/README.rst``. Most come from "clean sign-off 3", the ``make signoff``
-from a fresh clone of commit ``59e6163`` that signed release 1.1 off, in which
-both levels ended ``SIGNOFF PASS`` (``runs/2026-12-21-clean-signoff-1.1.rst``).
-Its tile is byte-identical to that of release 1.0, and its top to that of
-the run "top record", whose figures ``runs/signoff.csv`` holds. Coordinates are
-in um from the block's south-west corner.
+``runs/README.rst``. Most come from "clean sign-off 4", the ``make signoff``
+from a fresh clone of commit ``2ffdb92`` that signed release 1.2 off, in which
+the tile, the base top and the ECO'd top ended ``SIGNOFF PASS``
+(``runs/2026-12-21-clean-signoff-1.2.rst``), or from "clean sign-off 3", which
+signed release 1.1 off. The tile and the base top of both runs are
+byte-identical, and so are their figures. Where the ECO'd top differs from the
+base, its figure is given. Coordinates are in um from the block's south-west
+corner.
 
 The ECO'd top of release 1.2
 ----------------------------
@@ -33,8 +35,9 @@ other cells stand in the column beside the credit counters and the register
 block (``doc/images/eco_column.png``). Software uses the register to drain a
 tile that it has disabled (*Vaquita-DSU interface*, section Disabling and
 draining a tile). Every other figure of this page holds for the ECO'd top
-too, except for the scan chains (see Scan) and those that the run record
-``runs/2026-12-21-eco-tile-busy.rst`` gives for it.
+too, except for the clock figures (see Clocks), the scan chains (see Scan) and
+those that the run records ``runs/2026-12-21-eco-tile-busy.rst`` and
+``runs/2026-12-21-clean-signoff-1.2.rst`` give for it.
 
 Outline
 -------
@@ -186,14 +189,15 @@ asynchronous. In the shift mode both run at 10 ns.
 From there balanced branches reach the column's registers and the twelve tile
 clock pins. A tile's pin is reached earlier by the tile's own insertion delay,
 so that the registers at both ends of a tile bus are clocked together.
-``cfg_clk`` has a separate small tree in the column.
+``cfg_clk`` has a separate small tree in the column. In the ECO'd top its
+latest registers are the ECO's synchronizers.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The cluster's clock tree should therefore treat the ``clk`` pin as
 a sink with that mean as its insertion delay, as the top does with its tiles,
 so that the cores' port registers are clocked with the block's.
 
-Sign-off's clock check (clean sign-off 3) measured:
+Sign-off's clock check of the ECO'd top (clean sign-off 4) measured:
 
 .. list-table::
    :header-rows: 1
@@ -203,31 +207,36 @@ Sign-off's clock check (clean sign-off 3) measured:
      - Mean insertion delay to the registers, SS / TT / FF (ps)
      - Skew of the port registers to that mean, worst corner (ps)
    * - ``clk``
-     - 457.5 / 349.7 / 289.4
-     - 13.1 at SS, 2,179 registers (limit 55.6)
+     - 457.5 / 349.7 / 289.3
+     - 13.0 at SS, 2,179 registers (limit 55.6)
    * - ``cfg_clk``
-     - 195.4 / 151.6 / 126.8
-     - 4.3 at SS, 65 registers (limit 200)
+     - 199.0 / 154.5 / 129.3
+     - 5.8 at SS, 65 registers (limit 200)
 
-The worst clock slew at TT is 24.1 ps (limit 60 ps), at a register of the
-request queue of core 0.
+The worst clock slew at TT is 25.9 ps (limit 60 ps), at the clock pin of the
+ECO's flop ``tile_busy[8]``. In the base top of release 1.1 the ``cfg_clk``
+figures are 195.4 / 151.6 / 126.8 ps with 4.3 ps of skew, the ``clk`` figures
+differ by 0.1 ps, and the worst slew is 24.1 ps, at a register of the request
+queue of core 0. The ECO's 36 flops hang on existing clock leaves, so the
+tree's buffers and their places are release 1.1's.
 
 The flow's reports of the same layout, with extracted wires, give the
 parts of the tree. The first three rows come from ``reports/clock_tiles.rpt``
-and ``reports/clock.rpt`` of the top's ``finish`` stage, and the tile rows
-from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean sign-off 3):
+and ``reports/clock.rpt`` of the ECO'd top's ``eco_finish`` stage, and the
+tile rows from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean
+sign-off 4):
 
 ================================================  ==============  ==============
 Figure (ps)                                       Slow corner     Fast corner
 ================================================  ==============  ==============
-mean ``clk`` arrival at the column's registers    448.4           279.8
-``clk`` at the twelve tile clock pins             259.3 to 274.4  144.0 to 156.6
-``cfg_clk`` at its registers                      171.8 to 203.7  109.2 to 130.7
+mean ``clk`` arrival at the column's registers    448.5           279.9
+``clk`` at the twelve tile clock pins             259.4 to 274.5  144.1 to 156.7
+``cfg_clk`` at its registers                      172.7 to 212.5  109.8 to 136.2
 inside a tile, clock pin to registers             165.5 to 216.1  98.3 to 127.5
 skew between a tile's registers                   50.5            29.2
 ================================================  ==============  ==============
 
-The ``clk`` skew that the top's ``clock.rpt`` prints (270.7 ps at the slow
+The ``clk`` skew that the top's ``clock.rpt`` prints (270.8 ps at the slow
 corner) runs from a tile's clock pin, which is early on purpose, to a
 register of a request queue, so it is not a skew between registers. Each
 reorder SRAM is clocked from three tree levels above the leaf beside it, so
@@ -323,6 +332,7 @@ Worst port path, ``func`` (ps)              Setup SS   Hold FF    Run
 ==========================================  =========  =========  ======================
 output paths, top alone                     +180.8     +103.0     clean sign-off 3
 every port path, flat netlist               +125.6     +14.1      clean sign-off 3
+every port path, flat, ECO'd top            +125.5     +13.4      clean sign-off 4
 ==========================================  =========  =========  ======================
 
 Handshakes
@@ -398,6 +408,8 @@ tile plus top  3%     1.42%            2.04%            ``make check-ir-total``
                                                         on both reports
 =============  =====  ===============  ===============  =======================
 
+The ECO'd top's drops are the same to the last digit (clean sign-off 4).
+
 The top's worst points are at SRAMs (``g_reorder[0]`` on VDD, ``g_reorder[3]``
 on VSS). The workload power at TT (the testbench's sustained binary64 run,
 ``test=workload``, seed 8, 2,124 ns of activity) is:
@@ -412,6 +424,9 @@ SRAM allowance for analysis, 4 x 4.0   16.0          clean sign-off 3
 twelve tiles at 5.2                    62.4          clean sign-off 3
 block                                  115.9         clean sign-off 3
 =====================================  ============  ===============
+
+The ECO'd top's own cells draw 0.05 mW more, and the block 115.96 mW (clean
+sign-off 4).
 
 Without the SRAM allowance, and with the tile's measured 5.01 mW, the block
 draws about 98 mW. The activity comes from a run without cell delays, so glitch
@@ -547,18 +562,22 @@ slacks timed with these files can differ from its own by a few picoseconds
 1 ps elsewhere). The written files keep no comments, and the reasons for the
 budgets and exceptions are in ``constraints/``.
 
-The clean sign-off (run "clean sign-off 3") built every view above from a
-fresh clone. Each file was byte-identical to that of the build that the run
-"top record" signed off, and the tile's views and the top's LEF to those of
-release 1.0. No sign-off run reads the top's LEF or Liberty. The read-back
-step is their only check.
+The clean sign-off of release 1.2 (run "clean sign-off 4") built every view
+above, of the tile, the base top and the ECO'd top, from a fresh clone. The
+tile's and the base top's files were byte-identical to those of a build of
+release 1.1's commit, and the ECO'd top's to those of the build that the run
+"ECO record" signed off. The ECO'd top's LEF is byte-identical to the base
+top's, and the tile's views and the top's LEF to those of release 1.0. No
+sign-off run reads the top's LEF or Liberty. The read-back step is their only
+check.
 
 Known limits and open items
 ---------------------------
 
 Nothing is open in sign-off: ``make signoff`` from a clean checkout of
-``59e6163`` ended ``SIGNOFF PASS`` at both levels with the release bars, and
-every own check passed (``runs/2026-12-21-clean-signoff-1.1.rst``). The limits
+``2ffdb92`` ended ``SIGNOFF PASS`` for the tile, the base top and the ECO'd
+top with the release bars, and every own check passed
+(``runs/2026-12-21-clean-signoff-1.2.rst``). The limits
 that remain are these:
 
 - The reorder SRAM is the kit's ``fakeregfile_128x64``, with a typical timing

@@ -4,8 +4,80 @@ Vaquita-DSU releases
 Vaquita-DSU is the shared divide and square-root unit of the four-core
 cluster, hardened in ASAP7 at 900 MHz at the slow corner. Each release below
 was signed off by one ``make signoff`` from a clean checkout of its commit, in
-which both levels ended ``SIGNOFF PASS`` with the release bars and every own
+which every level ended ``SIGNOFF PASS`` with the release bars and every own
 check passed.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``2ffdb92``, signed off by run "clean sign-off 4"
+(``runs/2026-12-21-clean-signoff-1.2.rst``). It adds one read-only register,
+``TILE_BUSY`` at ``0x10``, with one bit a tile that is 1 while the tile holds
+an element, so that software can drain a tile that it has disabled
+(*Vaquita-DSU interface*, section Disabling and draining a tile). The
+register is added by a functional ECO on the routed top of release 1.1, and
+the block that this release hands off is the ECO'd top, in
+``build/handoff/vaquita_dsu_eco/``. The tile and its views, and the base top
+that the ECO starts from, are release 1.1's byte for byte, and so is the
+ECO'd top's LEF.
+
+What changed, and how:
+
+- The RTL change is a patch, ``eco/rtl.patch``: twelve core-domain flops that
+  load ``credit[t] != 8``, twelve synchronizers into the register domain that
+  reset to 1, and one more word in the read mux. ``rtl/`` stays as frozen.
+- The bench change is a patch too, ``eco/tb.patch``. The patched bench reads
+  ``TILE_BUSY`` after start-up, under load, across each reset alone and in
+  the first cycle after it, and a new run, ``+test=tile_busy``, drains a
+  loaded tile with elements issued in the last cycle before the new setting
+  is captured.
+- The ECO is four scripted stages on the finished 1.1 database
+  (``flow/eco/``): the changed registers' cones are taken in from the patched
+  synthesis, dead gates are swept, the new cells are placed beside the credit
+  counters and the register block with every base cell locked, the new flops
+  join clock leaves and chains 1 and 4, and the touched nets are repaired and
+  routed again incrementally. Each stage saves a database.
+- ``signoff/vaquita_dsu_eco.toml`` signs the ECO'd top off with the top's
+  limits, a frozen table against the 1.1 finish DEF (ports, pins, pin order,
+  outline, placement and clock tree) and its own goals.
+- CI runs the function checks of the ECO's configuration on the patched RTL
+  and bench.
+
+Figures of the ECO'd top against release 1.1, each from its clean run. The
+tile's figures, latency and throughput are unchanged.
+
+=============================================  ==============  ==============  ==============
+Figure                                         Limit or goal   Release 1.1     Release 1.2
+=============================================  ==============  ==============  ==============
+cells added by the ECO                         at most 400                     197
+base cells moved by the ECO                    0                               0
+cells removed, nets rerouted                                                   17, 427
+top cells placed                                               42,175          42,355
+top's routed cell area                                         7,891.8 um2     7,916.4 um2
+top setup at SS, hold at FF                    no violation    +113.5, +11.7   +113.6, +11.7
+flat timing setup at SS, hold at FF            no violation    +80.9, +9.2     +80.9, +9.2
+workload power at TT, block                                    115.9 mW        115.96 mW
+static IR drop, top (VDD, VSS)                 2.0%            1.17%, 1.76%    1.17%, 1.76%
+static IR drop, tile plus top (VDD, VSS)       3% a rail       1.42%, 2.04%    1.42%, 2.04%
+SLVT share of the top's cells                  32%             2.2%            2.2%
+top mutants caught, all and control            85%, 70%        27/30, 18/20    27/30, 18/20
+top line and branch coverage                   90%             99.75%, 99.68%  99.75%, 99.69%
+``make signoff`` from a clean checkout                         99 min          182 min
+=============================================  ==============  ==============  ==============
+
+The cell goals are the ECO's own, in its sign-off configuration. The known
+limits of release 1.1 and 1.0 below still hold for the ECO'd top, and these
+are added:
+
+- The equivalence check of the ECO'd top against the patched RTL renames one
+  register in its copy of the layout netlist, because the patched RTL's
+  synthesis named that register's flop otherwise. Sign-off's own
+  equivalence and RTL checks need no such map.
+- The scan enable's path into the new synchronizers is timed only by the
+  flow, as for the rest of the block.
+- ``rtl/`` and ``tb/`` in the checkout are release 1.1's. The release's RTL
+  and bench are the patched copies that ``make eco-sources`` writes into
+  ``build/vaquita_dsu/eco_src/``.
 
 Release 1.1
 -----------

@@ -8,7 +8,7 @@ through a reorder SRAM for that core. Results are bit-exact IEEE 754 in the
 five RISC-V rounding modes. It is built in the ASAP7 PDK for 900 MHz at the
 slow corner.
 
-![The routed top: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
+![The routed top of release 1.2: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its integration in
@@ -16,63 +16,43 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
-## Release 1.2, in preparation
+## Release 1.2
 
-Release 1.2 adds one read-only register, `TILE_BUSY` at `0x10`, which shows
-the tiles that still hold elements, so that software can drain a tile that
-it has disabled ([doc/interface.rst](doc/interface.rst)). It is added by a
-functional ECO on the routed top of release 1.1: the RTL and bench changes
-are patches in `eco/`, which make applies to copies, and the ECO is a scripted
-stage on the finished 1.1 database (`flow/eco/`), with its own sign-off
-configuration, `signoff/vaquita_dsu_eco.toml`
-([runs/2026-12-21-eco-tile-busy.rst](runs/2026-12-21-eco-tile-busy.rst)).
-`rtl/`, `tb/` and the flow of both levels are as released in 1.1, and the
-base top that they build is byte-identical to release 1.1's.
+Release 1.2 is commit `2ffdb92`. It adds one read-only register, `TILE_BUSY`
+at `0x10`, which shows the tiles that still hold elements, so that software
+can drain a tile that it has disabled ([doc/interface.rst](doc/interface.rst)).
+It is added by a functional ECO on the routed top of release 1.1: the RTL and
+bench changes are patches in `eco/`, which make applies to copies, and the
+ECO is a scripted stage on the finished 1.1 database (`flow/eco/`), with its
+own sign-off configuration, `signoff/vaquita_dsu_eco.toml`
+([runs/2026-12-21-eco-tile-busy.rst](runs/2026-12-21-eco-tile-busy.rst)). The
+block handed off is the ECO'd top, in `build/handoff/vaquita_dsu_eco/`.
+`rtl/`, `tb/` and the flow of both levels are as released in 1.1.
+
+Release 1.2 was signed off by one `make signoff` from a clean checkout of
+`2ffdb92`, with `build/` linked to an empty folder (run "clean sign-off 4",
+[runs/2026-12-21-clean-signoff-1.2.rst](runs/2026-12-21-clean-signoff-1.2.rst)).
+The tile, the base top and the ECO'd top each ended `SIGNOFF PASS` with the
+release bars, every own check passed on the finished tile and on both tops,
+and nothing is open: [signoff/pending](signoff/pending) is empty. The lock
+check was not applicable in that run's tile and base top sign-off, because
+the locked copy was not yet in place when they started, and passed in the
+ECO'd top's run and in a lock-only run of each configuration on the same
+clone. The run took 182 minutes. The tile's views and the base top's
+DEF and GDS are byte-identical to those of a build of release 1.1's commit,
+and so is the ECO'd top's LEF. The commits after `2ffdb92` change only
+documents, run records and the picture above, which the sign-off does not
+read.
 
 The ECO adds 197 cells (36 flops) and removes 17, moves none of the base's,
-and leaves the top's slack, power and IR drop as they were. A whole sign-off
-of the ECO's configuration on a development build of commit `8f8d51c` ended
-`SIGNOFF PASS` (run "ECO record", which wrote its figures to
-`runs/signoff.csv`), after a whole run of the tile had passed on the same
-build, and so did a second whole run with the release bars (run "ECO
-release bars", record 20 of 20). The own checks that read the top pass on the
-ECO'd top. The patched bench shows the drain procedure with elements issued
-in the last cycle before the new setting is captured.
+and leaves the top's slack, power and IR drop as they were.
 
-Release 1.2 is not declared yet: no commit has had the clean `make signoff`
-that builds and signs off the tile, the base top and the ECO'd top together
-with the release bars, and that run is the open item. Until then the signed-off
-release is 1.1, below.
+**The tile, the base top and the ECO'd top are signed off from a clean
+build.** The limits are the corrected ones: planned sizes of 17,200 tile cells
+and 30,000 top cells, whose ceilings are twice that, 1.6 binary64 results a
+cycle, and each level's die area held to its outline at RTL freeze.
 
-## Release 1.1
-
-Release 1.1 is commit `59e6163`. It was signed off by one `make signoff` from
-a clean checkout of that commit, with `build/` linked to an empty folder: both
-levels to GDS and their hand-off views, the whole sign-off of the tile and
-then of the top, each with the release bars (`signoff run --release`, each
-with its own `--out`), the project's own checks and the count of the top's
-added cells. Both levels ended `SIGNOFF PASS`, every own check passed, and
-nothing is open: [signoff/pending](signoff/pending) is empty. The run took
-99 minutes and is recorded in
-[runs/2026-12-21-clean-signoff-1.1.rst](runs/2026-12-21-clean-signoff-1.1.rst).
-The commits after `59e6163` change only documents, run records and a log
-excerpt in `tools/logs/`, which the sign-off does not read.
-
-Release 1.1 keeps release 1.0's RTL, tile, die, column, channels, pin windows
-and power grid, and recovers area and power at the top: its routed top holds
-45% fewer buffers and inverters and 17% less cell area
-([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
-Its hand-off SDCs stand alone, and CI runs its steps side by side. Release 1.0
-is commit `170879d`, signed off the same way
-([runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst)), and
-still builds from that commit.
-
-**Both levels are signed off from a clean build.** The limits are the
-corrected ones: planned sizes of 17,200 tile cells and 30,000 top cells, whose
-ceilings are twice that, 1.6 binary64 results a cycle, and each level's die
-area held to its outline at RTL freeze.
-
-Sign-off's antenna check reports N/A at both levels, because the kit's
+Sign-off's antenna check reports N/A at every level, because the kit's
 technology LEF and cell LEFs carry no antenna rules, so there is nothing that
 it could judge. The reorder SRAM is the kit's `fakeregfile_128x64`, whose
 timing view is typical only and whose layout is empty. Paths through it, in
@@ -87,48 +67,49 @@ commit that changed it. Coverage is part of CI from then on. A later RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
 
-Every figure below comes from the clean run of `59e6163` (release 1.1) unless
-its source names another run.
+Every figure below comes from the clean run of `2ffdb92` (release 1.2) unless
+its source names another run. The top's figures are the ECO'd top's, and the
+tile's equal release 1.1's, since the tile is byte-identical.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +113.5 ps setup (SS), +11.7 ps hold (FF) | sign-off |
-| flat timing across the hierarchy | no negative slack | +80.9 ps setup (SS), +9.2 ps hold (FF), both modes, both inside a tile | `make check-flat-timing` |
+| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +113.6 ps setup (SS), +11.7 ps hold (FF) | sign-off |
+| flat timing across the hierarchy | no negative slack | +80.9 ps setup (SS), +9.2 ps hold (FF), both modes, both inside a tile | `make check-flat-timing`, `make eco-own-checks` |
 | binary64 latency, no contention | 44 cycles | 42 cycles | bench `+test=latency` |
 | sustained binary64 results a cycle | 1.6 (0.4 a cycle for each of four engines) | 1.655 | bench `+test=workload` |
 | tile utilization | 54% | 54.7% routed | `make check-floorplan-tile-final` |
 | channels between partitions | 10 um | 8.62 um | `make check-floorplan-top-final` |
-| SLVT share of cells | 32% | tile 6.0%, top 2.2% | `make check-slvt-tile check-slvt-top` |
+| SLVT share of cells | 32% | tile 6.0%, top 2.2% | `make check-slvt-tile`, `make eco-own-checks` |
 | static IR drop, tile | 1.0% | VDD 0.25%, VSS 0.28% | sign-off, fed at the top's M6 crossings |
 | static IR drop, top | 2.0% | VDD 1.17%, VSS 1.76% | sign-off |
-| static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.04% | `make check-ir-total` |
+| static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.04% | `make check-ir-total`, `make eco-own-checks` |
 | operand file share of tile cell area | 35% | 25.6% routed | `make check-opfile-area` |
 | timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
 | tile cells after synthesis | 34,400 (planned 17,200; estimate 26,000) | 17,151 (`ENGINES` = 4) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
-| top's own cells after synthesis | 60,000 (planned 30,000; estimate 15,000) | 29,731 | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
+| top's own cells after synthesis | 60,000 (planned 30,000; estimate 15,000) | 29,964 (29,731 before the ECO) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
 | tile die area | 6,010 um2 | 6,009.3 um2 (79.488 x 75.6 um) | sign-off |
 | top die area | 102,200 um2 | 102,195.3 um2 (639.36 x 159.84 um) | sign-off |
 | mutants caught, all and control | 85%, 70% | tile 28 of 30, 16 of 20; top 27 of 30, 18 of 20 | sign-off |
-| line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.68% | sign-off |
+| line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.69% | sign-off |
 | DRC beyond a stock block's rules | none | none, on the windows that sign-off drew (36 of 64 in the tile, 205 of 1,024 at the top) | sign-off |
 
-Release 1.1's own goals for the top, set against release 1.0's clean run,
-are met (counted by `make count-top-buffers` and by sign-off):
+The ECO's own goals, in its sign-off configuration, are met (sign-off's
+frozen check):
 
-| Goal | Release 1.0 | Goal | Release 1.1 |
-|---|---|---|---|
-| buffers and inverters in the routed top | 27,764 | at most 18,500 | 15,343 |
-| top's routed cell area | 9,506.4 um2 | at most 8,555 um2 | 7,891.8 um2 |
-| workload power at TT, block | 117.8 mW | below 117.8 mW | 115.9 mW |
-| the top's own share (less tiles and SRAMs) | 19.4 mW | | 17.5 mW |
+| Goal | Limit | Release 1.2 |
+|---|---|---|
+| cells added by the ECO | at most 400 | 197 (36 flops, 135 gates, 26 slew buffers) |
+| base cells moved | 0 | 0 |
+| cells removed, nets rerouted | | 17, 427 |
 
 The planned sizes were corrected from the trial synthesis with `ENGINES` at
 the top of its range, as the specification's Size section explains, and the
 specification's estimates stand beside them. The scan shift and chain order
-check passes through every chain of the finished tile and of the finished top
-with its finished tiles, the four-state reset simulation passes on the RTL
-and on the netlists (no control output unknown after reset), and the output
-queue's bound of the reorder buffer is proven (`make reorder-proof`).
+check passes through every chain of the finished tile, and of the finished
+base and ECO'd tops with their finished tiles, the four-state reset
+simulation passes on the RTL, the patched RTL and the netlists (no control
+output unknown after reset), and the output queue's bound of the reorder
+buffer is proven (`make reorder-proof`).
 
 Known weaknesses: no tool here measures crosstalk, and the top's nets that
 cross the tiles are no longer buffered against it
@@ -144,7 +125,44 @@ which of two finished entries a tile returns first, which the interface
 leaves free. That reasoning is backed by simulation, not by proof. The
 output-queue checker runs in `make bench` and in the proof but not in the
 sign-off bench, whose design check forbids a bench that reaches inside the
-design.
+design. The equivalence check of the ECO'd top against the patched RTL
+renames one register in its copy of the layout netlist, because the patched
+RTL's synthesis named that register's flop otherwise (sign-off's own
+equivalence check needs no such map). A change of `scan_en` at the
+functional period is timed by the flow only, in the ECO's new cells as in
+the rest of the block.
+
+## Release 1.1
+
+Release 1.1 is commit `59e6163`, and its top is the base of release 1.2's
+ECO. It was signed off by one `make signoff` from
+a clean checkout of that commit, with `build/` linked to an empty folder: both
+levels to GDS and their hand-off views, the whole sign-off of the tile and
+then of the top, each with the release bars (`signoff run --release`, each
+with its own `--out`), the project's own checks and the count of the top's
+added cells. Both levels ended `SIGNOFF PASS`, every own check passed, and
+nothing is open: [signoff/pending](signoff/pending) is empty. The run took
+99 minutes and is recorded in
+[runs/2026-12-21-clean-signoff-1.1.rst](runs/2026-12-21-clean-signoff-1.1.rst).
+
+Release 1.1 keeps release 1.0's RTL, tile, die, column, channels, pin windows
+and power grid, and recovers area and power at the top: its routed top holds
+45% fewer buffers and inverters and 17% less cell area
+([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
+Its hand-off SDCs stand alone, and CI runs its steps side by side. Release 1.0
+is commit `170879d`, signed off the same way
+([runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst)), and
+still builds from that commit.
+
+Release 1.1's own goals for the top, set against release 1.0's clean run,
+are met (counted by `make count-top-buffers` and by sign-off):
+
+| Goal | Release 1.0 | Goal | Release 1.1 |
+|---|---|---|---|
+| buffers and inverters in the routed top | 27,764 | at most 18,500 | 15,343 |
+| top's routed cell area | 9,506.4 um2 | at most 8,555 um2 | 7,891.8 um2 |
+| workload power at TT, block | 117.8 mW | below 117.8 mW | 115.9 mW |
+| the top's own share (less tiles and SRAMs) | 19.4 mW | | 17.5 mW |
 
 ## Building and testing
 
@@ -161,9 +179,8 @@ four threads), and
 
 does the same from a clean build folder, with the ECO'd top of release 1.2
 in `build/handoff/vaquita_dsu_eco/`, and then runs the whole sign-off of the
-tile, the base top and the ECO'd top and the own checks (99 minutes for
-release 1.1's two levels; the ECO'd top's sign-off took 71 minutes more in
-run "ECO record").
+tile, the base top and the ECO'd top and the own checks (182 minutes in
+run "clean sign-off 4").
 
 The test command, which CI runs, is
 
