@@ -54,5 +54,9 @@ $(2): $(7)/equivalent
 .PHONY: $(2)
 endef
 
-$(eval $(call equiv_rules,$(TILE),equiv-tile,gpl,$(TILE_RTL),,,$(OUT)/$(TILE)/equiv,$(OUT)/$(TILE)/synth))
-$(eval $(call equiv_rules,$(TOP),equiv-top,place,$(TOP_RTL),$(TILE),$(SRAM_LIB),$(OUT)/$(TOP)/equiv,$(OUT)/$(TOP)/synth))
+$(eval $(call equiv_rules,$(TILE),equiv-tile,gpl,$(TILE_SYNTH_RTL),,,$(OUT)/$(TILE)/equiv,$(OUT)/$(TILE)/synth))
+$(eval $(call equiv_rules,$(TOP),equiv-top,place,$(TOP_SYNTH_RTL),$(TILE),$(SRAM_LIB),$(OUT)/$(TOP)/equiv,$(OUT)/$(TOP)/synth))
+
+# the finished layouts
+$(eval $(call equiv_rules,$(TILE),equiv-tile-final,finish,$(TILE_SYNTH_RTL),,,$(OUT)/$(TILE)/equiv_finish,$(OUT)/$(TILE)/synth))
+$(eval $(call equiv_rules,$(TOP),equiv-top-final,finish,$(TOP_SYNTH_RTL),$(TILE),$(SRAM_LIB),$(OUT)/$(TOP)/equiv_finish,$(OUT)/$(TOP)/synth))
