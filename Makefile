@@ -8,12 +8,29 @@ SIGNOFF_DIR ?= /opt/signoff
 # (make synth-tile ENGINES=4 BUILD=build/engines_4)
 ENGINES ?=
 
+# Speed grade. Left empty, make builds the 900 MHz line. GRADE=1ghz builds the
+# 1 GHz grade from constraint files and settings of its own (constraints/
+# LEVEL_1ghz*.sdc, flow/LEVEL/settings_1ghz.tcl); make grade-TARGET runs
+# TARGET so, in a build folder of its own.
+GRADE ?=
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+GRADE_SETTINGS_tile := $(if $(GRADE),flow/tile/settings$(GRADE_TAG).tcl)
+GRADE_SETTINGS_top := $(if $(GRADE),flow/top/settings$(GRADE_TAG).tcl)
+ifneq ($(GRADE),)
+export GRADE
+TB_PERIOD_NS ?= 1.0
+endif
+
 TILE := dsu_tile
 TOP := vaquita_dsu
 ROOT := $(CURDIR)
 OUT := $(ROOT)/$(BUILD)
 
 include tools/tools.mk
+
+# the 1 GHz grade, under $(BUILD)/1ghz
+grade-%: FORCE
+	@$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz $*
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE synth-tile synth-top abstract-tile ci-flow finish-tile
@@ -32,19 +49,19 @@ TILE_RTL := $(shell tclsh scripts/rtl_files.tcl rtl $(TILE) 2>/dev/null)
 TOP_RTL := $(shell tclsh scripts/rtl_files.tcl rtl $(TOP) $(TILE) 2>/dev/null)
 
 # Synthesis
-# synth_rules LEVEL,TARGET,RTL,BLACK_BOXES,MACRO_LIBS,MACRO_LEFS,PARAMETERS
+# synth_rules LEVEL,TARGET,RTL,BLACK_BOXES,MACRO_LIBS,MACRO_LEFS,PARAMETERS[,TOP_FILE]
 define synth_rules
 $(OUT)/$(1)/synth/inputs.sha: FORCE
 	@mkdir -p $$(@D)
-	@scripts/stamp $$@ $(3) constraints/$(1).sdc tools/synth.tcl -- "$(7)" "$(5)"
+	@scripts/stamp $$@ $(3) constraints/$(1)$(GRADE_TAG).sdc tools/synth.tcl -- "$(7)" "$(5)"
 
 $(OUT)/$(1)/synth/$(1).v: $(OUT)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1): $(OUT)/$(1)/synth/synth.log"
 	@rm -rf $(OUT)/$(1)/synth/stages $(OUT)/$(1)/synth/hints
 	@LEVEL=$(1) SYNTH_DIR=$(OUT)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  RTL_FILES="$(3)" TOP_RTL=rtl/$(1).sv BLACK_BOXES="$(4)" \
+	  RTL_FILES="$(3)" TOP_RTL=$(if $(8),$(8),rtl/$(1).sv) BLACK_BOXES="$(4)" \
 	  MACRO_LIBS="$(5)" MACRO_LEFS="$(6)" RTL_PARAMETERS="$(7)" \
-	  SDC_FILE=$(ROOT)/constraints/$(1).sdc SDC_DIR=$(SIGNOFF_DIR) \
+	  SDC_FILE=$(ROOT)/constraints/$(1)$(GRADE_TAG).sdc SDC_DIR=$(SIGNOFF_DIR) \
 	  $(SYNTH_RUN) > $(OUT)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(OUT)/$(1)/synth/synth.log; exit 1; }
 	@tclsh scripts/cell_count.tcl $$@ $(CELL_LEFS) $(6) > $(OUT)/$(1)/synth/cells_by_unit.rpt
@@ -53,8 +70,22 @@ $(OUT)/$(1)/synth/$(1).v: $(OUT)/$(1)/synth/inputs.sha
 $(2): $(OUT)/$(1)/synth/$(1).v
 endef
 
-$(eval $(call synth_rules,$(TILE),synth-tile,$(TILE_RTL),,,,$(if $(ENGINES),ENGINES=$(ENGINES))))
-$(eval $(call synth_rules,$(TOP),synth-top,$(TOP_RTL),$(TILE),$(SRAM_LIB),$(SRAM_LEF),))
+# The grade is release 1.2's function: the RTL with eco/rtl.patch applied, in
+# the copy that eco/eco.mk makes. The patch leaves the tile's modules as they
+# are.
+ifneq ($(GRADE),)
+TILE_SYNTH_RTL = $(patsubst rtl/%,$(OUT)/$(TOP)/eco_src/rtl/%,$(TILE_RTL))
+TOP_SYNTH_RTL = $(patsubst rtl/%,$(OUT)/$(TOP)/eco_src/rtl/%,$(TOP_RTL))
+TOP_SYNTH_FILE = $(OUT)/$(TOP)/eco_src/rtl/$(TOP).sv
+$(OUT)/$(TILE)/synth/inputs.sha $(OUT)/$(TOP)/synth/inputs.sha: $(OUT)/$(TOP)/eco_src/applied
+else
+TILE_SYNTH_RTL = $(TILE_RTL)
+TOP_SYNTH_RTL = $(TOP_RTL)
+TOP_SYNTH_FILE = rtl/$(TOP).sv
+endif
+
+$(eval $(call synth_rules,$(TILE),synth-tile,$(TILE_SYNTH_RTL),,,,$(if $(ENGINES),ENGINES=$(ENGINES))))
+$(eval $(call synth_rules,$(TOP),synth-top,$(TOP_SYNTH_RTL),$(TILE),$(SRAM_LIB),$(SRAM_LEF),,$(TOP_SYNTH_FILE)))
 
 # Layout stages
 # Each stage reads the previous checkpoint and writes its own .odb and .def,
@@ -63,14 +94,14 @@ $(eval $(call synth_rules,$(TOP),synth-top,$(TOP_RTL),$(TILE),$(SRAM_LIB),$(SRAM
 define stage_rules
 $(OUT)/$(1)/$(3)/inputs.sha: $(OUT)/$(1)/$(4)/inputs.sha $(6) FORCE
 	@mkdir -p $$(@D)
-	@scripts/stamp $$@ $$< $(sort $(wildcard flow/common/*.tcl)) flow/$(2)/settings.tcl flow/$(2)/$(3).tcl constraints/$(1).sdc $(6)
+	@scripts/stamp $$@ $$< $(sort $(wildcard flow/common/*.tcl)) flow/$(2)/settings.tcl $(GRADE_SETTINGS_$(2)) flow/$(2)/$(3).tcl constraints/$(1)$(GRADE_TAG).sdc $(6)
 
 $(OUT)/$(1)/$(3)/$(1).odb: $(OUT)/$(1)/$(3)/inputs.sha | $(5)
 	@echo "$(3) of $(1): $(OUT)/$(1)/$(3)/$(3).log"
 	@rm -f $$@ $(OUT)/$(1)/$(3)/$(1).def
 	@mkdir -p $(OUT)/$(1)/$(3)/reports
 	@LEVEL=$(1) STAGE=$(3) STAGE_DIR=$(OUT)/$(1)/$(3) INPUT_DB=$(OUT)/$(1)/$(4)/$(1).odb \
-	  NETLIST=$(OUT)/$(1)/synth/$(1).v SDC_FILE=$(ROOT)/constraints/$(1).sdc \
+	  NETLIST=$(OUT)/$(1)/synth/$(1).v SDC_FILE=$(ROOT)/constraints/$(1)$(GRADE_TAG).sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) $(7) \
 	  $(PNR_RUN) flow/$(2)/$(3).tcl > $(OUT)/$(1)/$(3)/$(3).log 2>&1 \
 	  || { tail -20 $(OUT)/$(1)/$(3)/$(3).log; exit 1; }
@@ -140,14 +171,14 @@ TILE_VIEWS := $(addprefix $(OUT)/$(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _
 
 $(OUT)/$(TILE)/abstract/inputs.sha: $(OUT)/$(TILE)/finish/inputs.sha FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/tile/abstract.tcl constraints/$(TILE).sdc constraints/$(TILE).views.sdc
+	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) $(GRADE_SETTINGS_tile) flow/tile/abstract.tcl constraints/$(TILE)$(GRADE_TAG).sdc constraints/$(TILE)$(GRADE_TAG).views.sdc
 
 $(TILE_VIEWS) &: $(OUT)/$(TILE)/abstract/inputs.sha | $(OUT)/$(TILE)/finish/$(TILE).odb
 	@echo "views of $(TILE): $(OUT)/$(TILE)/abstract/"
 	@for corner in slow typical fast; do \
 	  LEVEL=$(TILE) STAGE=abstract STAGE_DIR=$(OUT)/$(TILE)/abstract INPUT_DB=$(OUT)/$(TILE)/finish/$(TILE).odb \
 	    INPUT_SPEF=$(OUT)/$(TILE)/finish/$(TILE).spef \
-	    SDC_FILE=$(ROOT)/constraints/$(TILE).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
+	    SDC_FILE=$(ROOT)/constraints/$(TILE)$(GRADE_TAG).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
 	    HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) CORNER=$$corner \
 	    $(PNR_RUN) flow/tile/abstract.tcl > $(OUT)/$(TILE)/abstract/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(OUT)/$(TILE)/abstract/abstract_$$corner.log; exit 1; }; \
@@ -163,7 +194,7 @@ abstract-tile: $(TILE_VIEWS)
 # the mean arrival at both.
 # mode_sdc_rules LEVEL,MODE,SDC_FILES,EXTRA_ENVIRONMENT
 define mode_sdc_rules
-$(OUT)/handoff/$(1)/constraints/$(1).$(2).sdc: $(OUT)/$(1)/finish/$(1).odb $(3) constraints/$(1).sdc \
+$(OUT)/handoff/$(1)/constraints/$(1).$(2).sdc: $(OUT)/$(1)/finish/$(1).odb $(3) constraints/$(1)$(GRADE_TAG).sdc \
   scripts/write_mode_sdc.tcl $(SIGNOFF_DIR)/sdc.tcl
 	@mkdir -p $$(@D) $(OUT)/$(1)/abstract
 	@LEVEL=$(1) STAGE_DIR=$(OUT)/$(1)/abstract INPUT_DB=$(OUT)/$(1)/finish/$(1).odb \
@@ -187,7 +218,7 @@ HANDOFF := $(OUT)/handoff/$(TILE)
 HANDOFF_TILE_LEF ?= $(HANDOFF)/$(TILE).lef
 HANDOFF_TILE_LIBS ?= $(addprefix $(HANDOFF)/$(TILE),_ss.lib _tt.lib _ff.lib)
 HANDOFF_TILE_NETLIST ?= $(HANDOFF)/$(TILE).v
-TILE_MODES := $(call signoff_modes,$(TILE))
+TILE_MODES := $(call signoff_modes,$(TILE)$(GRADE_TAG))
 TILE_MODE_SDCS := $(foreach mode,$(TILE_MODES),$(HANDOFF)/constraints/$(TILE).$(call mode_name,$(mode)).sdc)
 HANDOFF_TILE_SDCS ?= $(TILE_MODE_SDCS)
 $(foreach mode,$(TILE_MODES),$(eval $(call mode_sdc_rules,$(TILE),$(call mode_name,$(mode)),$(call mode_files,$(mode)),$(TILE_LATE_ENV))))
@@ -278,14 +309,14 @@ TOP_VIEWS := $(addprefix $(OUT)/$(TOP)/abstract/$(TOP),.lef _ss.lib _tt.lib _ff.
 
 $(OUT)/$(TOP)/abstract/inputs.sha: $(OUT)/$(TOP)/finish/inputs.sha FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl flow/top/abstract.tcl constraints/$(TOP).sdc constraints/$(TOP).views.sdc
+	@scripts/stamp $@ $< $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl $(GRADE_SETTINGS_top) flow/top/abstract.tcl constraints/$(TOP)$(GRADE_TAG).sdc constraints/$(TOP)$(GRADE_TAG).views.sdc
 
 $(TOP_VIEWS) &: $(OUT)/$(TOP)/abstract/inputs.sha | $(OUT)/$(TOP)/finish/$(TOP).odb
 	@echo "views of $(TOP): $(OUT)/$(TOP)/abstract/"
 	@for corner in slow typical fast; do \
 	  LEVEL=$(TOP) STAGE=abstract STAGE_DIR=$(OUT)/$(TOP)/abstract INPUT_DB=$(OUT)/$(TOP)/finish/$(TOP).odb \
 	    INPUT_SPEF=$(OUT)/$(TOP)/finish/$(TOP).spef \
-	    SDC_FILE=$(ROOT)/constraints/$(TOP).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
+	    SDC_FILE=$(ROOT)/constraints/$(TOP)$(GRADE_TAG).sdc PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(ROOT)/flow \
 	    HOOK_DIR=$(PNR_HOOKS) THREADS=$(THREADS) CORNER=$$corner $(TOP_STAGE_ENV) \
 	    $(PNR_RUN) flow/top/abstract.tcl > $(OUT)/$(TOP)/abstract/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(OUT)/$(TOP)/abstract/abstract_$$corner.log; exit 1; }; \
@@ -297,7 +328,7 @@ HANDOFF_TOP := $(OUT)/handoff/$(TOP)
 HANDOFF_TOP_LEF ?= $(HANDOFF_TOP)/$(TOP).lef
 HANDOFF_TOP_LIBS ?= $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _tt.lib _ff.lib)
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP)/$(TOP).v
-TOP_MODES := $(call signoff_modes,$(TOP))
+TOP_MODES := $(call signoff_modes,$(TOP)$(GRADE_TAG))
 TOP_MODE_SDCS := $(foreach mode,$(TOP_MODES),$(HANDOFF_TOP)/constraints/$(TOP).$(call mode_name,$(mode)).sdc)
 HANDOFF_TOP_SDCS ?= $(TOP_MODE_SDCS)
 $(foreach mode,$(TOP_MODES),$(eval $(call mode_sdc_rules,$(TOP),$(call mode_name,$(mode)),$(call mode_files,$(mode)),$(TOP_LATE_ENV))))
@@ -322,29 +353,77 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 -include tools/equiv.mk scripts/checks.mk
 -include scripts/own.mk
 -include eco/eco.mk
+-include scripts/grade.mk
 
-# Sign-off of every level from a clean checkout: the tile, the base top of
-# release 1.1 and the ECO'd top of release 1.2 to GDS and their hand-off
-# views, the whole sign-off run of each in turn, the project's own checks on
-# the finished layouts, and the count of the cells that the top's stages
-# added. Every step runs even when an earlier one fails, and the target fails
-# if any did. The runs apply the release bars, so an open item fails them
-# instead of leaving them open.
+# The 900 MHz line's outputs as release 1.2 built them: the tile's views, DEF
+# and GDS, the base top's and the ECO'd top's finish DEF and GDS, and every
+# hand-off file. `make release-sums` wrote the list from release 1.2's clean
+# build, and check-release-sums holds a build of the line to it, hand-off
+# folders that hold other files included.
+RELEASE_SUMS := signoff/release_1.2.sha256
+RELEASE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
+  $(addprefix $(TILE)/finish/$(TILE),.def .gds) $(addprefix $(TOP)/finish/$(TOP),.def .gds) \
+  $(addprefix $(TOP)/eco_finish/$(TOP),.def .gds)
+RELEASE_HANDOFFS := handoff/$(TILE) handoff/$(TOP) handoff/$(TOP)_eco
+
+release-sums:
+	@cd $(BUILD) && { \
+	  echo "# SHA-256 of the 900 MHz line's outputs in a build of release 1.2,"; \
+	  echo "# written by make release-sums from the build folder"; \
+	  sha256sum $(RELEASE_LAYOUTS) $$(find $(RELEASE_HANDOFFS) -type f | LC_ALL=C sort); \
+	} > $(ROOT)/$(RELEASE_SUMS).part
+	@mv $(RELEASE_SUMS).part $(RELEASE_SUMS)
+	@echo "wrote $(RELEASE_SUMS): $$(grep -vc '^#' $(RELEASE_SUMS)) files"
+
+check-release-sums:
+	@cd $(BUILD) && grep -v '^#' $(ROOT)/$(RELEASE_SUMS) | sed 's/^[0-9a-f]*  //' | LC_ALL=C sort > release_listed.txt \
+	  && { printf '%s\n' $(RELEASE_LAYOUTS); find $(RELEASE_HANDOFFS) -type f 2>/dev/null; } | LC_ALL=C sort \
+	    > release_found.txt; \
+	  extra=$$(LC_ALL=C comm -13 release_listed.txt release_found.txt); \
+	  changed=$$(sha256sum -c --strict --quiet $(ROOT)/$(RELEASE_SUMS) 2>&1); status=$$?; \
+	  [ -z "$$extra" ] || echo "$$extra" | sed 's|^|not in $(RELEASE_SUMS): |'; \
+	  [ -z "$$changed" ] || echo "$$changed"; \
+	  if [ $$status -eq 0 ] && [ -z "$$extra" ]; then \
+	    echo "900 MHz line PASS, $$(wc -l < release_listed.txt) files equal to $(RELEASE_SUMS)"; \
+	  else \
+	    echo "900 MHz line FAIL, the build differs from $(RELEASE_SUMS)"; exit 1; \
+	  fi
+.PHONY: release-sums check-release-sums
+
+# Sign-off of every level from a clean checkout: the 900 MHz line (the tile,
+# the base top of release 1.1 and the ECO'd top of release 1.2) and the 1 GHz
+# grade (its tile and top) to GDS and their hand-off views, the check that the
+# 900 MHz line is release 1.2's to the byte, the whole sign-off run of each of
+# the five configurations in turn, the project's own checks on the finished
+# layouts, and the count of the cells that the top's stages added. Every step
+# runs even when an earlier one fails, and the target fails if any did. The
+# runs apply the release bars, so an open item fails them instead of leaving
+# them open.
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= --release
+GRADE_OUT := $(BUILD)/1ghz
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-tile handoff-top handoff-eco || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory check-release-sums || failed="$$failed release-sums"; \
+	$(MAKE) --no-print-directory grade-handoff-tile grade-handoff-top || failed="$$failed layout-1ghz"; \
 	$(MAKE) --no-print-directory check-tile-ir-sources || failed="$$failed tile-ir-sources"; \
 	$(MAKE) --no-print-directory check-top-ir-sources || failed="$$failed top-ir-sources"; \
+	$(MAKE) --no-print-directory grade-check-tile-ir-sources || failed="$$failed tile-ir-sources-1ghz"; \
+	$(MAKE) --no-print-directory grade-check-top-ir-sources || failed="$$failed top-ir-sources-1ghz"; \
 	signoff run signoff/$(TILE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
 	  || failed="$$failed $(TOP)_eco"; \
+	signoff run signoff/$(TILE)_1ghz.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(GRADE_OUT)/signoff/$(TILE)_1ghz \
+	  || failed="$$failed $(TILE)_1ghz"; \
+	signoff run signoff/$(TOP)_1ghz.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(GRADE_OUT)/signoff/$(TOP)_1ghz \
+	  || failed="$$failed $(TOP)_1ghz"; \
 	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) --no-print-directory grade-own-checks-1ghz || failed="$$failed own-checks-1ghz"; \
 	$(MAKE) --no-print-directory count-top-buffers || failed="$$failed count-top-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

@@ -42,7 +42,7 @@ count-top-buffers:
 
 # operand file: share of the tile's cell area, and no timing exception on its paths
 OPFILE_NETLIST ?= $(OUT)/$(TILE)/synth/$(TILE).v
-OPFILE_SDC := $(addprefix constraints/$(TILE),.sdc .func.sdc .shift.sdc .views.sdc)
+OPFILE_SDC := $(addprefix constraints/$(TILE)$(GRADE_TAG),.sdc .func.sdc .shift.sdc .views.sdc)
 
 check-opfile-area:
 	@mkdir -p $(OWN_DIR)/$(TILE)
@@ -133,8 +133,8 @@ check-reset-x-netlist: $(CELL_MODELS) $(RESET_X_TILE_NETLIST) $(RESET_X_TOP_NETL
 	  [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(OWN_DIR)/$(TOP)/reset_x_netlist.log
 
 # Total static IR drop, from both levels' sign-off reports
-TILE_SIGNOFF ?= $(OUT)/signoff/$(TILE)
-TOP_SIGNOFF ?= $(OUT)/signoff/$(TOP)
+TILE_SIGNOFF ?= $(OUT)/signoff/$(TILE)$(GRADE_TAG)
+TOP_SIGNOFF ?= $(OUT)/signoff/$(TOP)$(GRADE_TAG)
 
 check-ir-total:
 	@tclsh scripts/check_ir_total.tcl $(TILE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
@@ -150,7 +150,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 $(FLAT_RUNS): flat-timing-%:
 	@mkdir -p $(FLAT_DIR)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); log=$(FLAT_DIR)/$${mode}_$$corner.log; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP).$$mode.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$(TOP)$(GRADE_TAG).$$mode.sdc \
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
 	    SRAM_LIB=$(SRAM_LIB) WORK_DIR=$(FLAT_DIR) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1; \

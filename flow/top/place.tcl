@@ -6,6 +6,11 @@ source $::env(FLOW_DIR)/top/settings.tcl
 load_checkpoint
 set_dont_use $data_dont_use
 
+# A grade that times scan_en from an arrival of its own does so from here on.
+if {[info exists scan_enable_place_arrival]} {
+  set_input_delay -clock clk -max $scan_enable_place_arrival [get_ports $scan_enable]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -132,6 +137,11 @@ foreach blockage $closed {
   odb::dbBlockage_destroy $blockage
 }
 
+# spare cells, where the settings ask for them
+if {[info exists spare_prefix]} {
+  source $::env(FLOW_DIR)/top/spares.tcl
+}
+
 # Repair
 estimate_parasitics -placement
 buffer_ports
@@ -201,7 +211,7 @@ foreach side {north south} {
           set best $slot
         }
       }
-      dict lappend by_slot $best [list $pin_x $buffer]
+      dict lappend by_slot $best [list $pin_x $buffer [$bterm getIoType]]
     }
   }
 
@@ -209,6 +219,14 @@ foreach side {north south} {
   dict for {slot buffers} $by_slot {
     set buffers [lsort -integer -index 0 $buffers]
     set step [expr {max($row_height, ($reach / [llength $buffers]) / $row_height * $row_height)}]
+    # With a row pitch set, the outputs' buffers take the rows nearest the
+    # edge and the inputs' the rows below them, so that no output runs down
+    # the channel and back.
+    if {[info exists port_buffer_row_pitch]} {
+      set buffers [concat [lsearch -all -inline -index 2 $buffers OUTPUT] \
+        [lsearch -all -inline -not -index 2 $buffers OUTPUT]]
+      set step [expr {$port_buffer_row_pitch * $row_height}]
+    }
     set index 0
     foreach entry $buffers {
       set buffer [lindex $entry 1]

@@ -161,3 +161,8 @@ set filler_cells {
   FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# A speed grade's own settings, read over these
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

@@ -6,3 +6,6 @@ TOP_PLACE_INPUTS += $(SRAM_LIB)
 
 # the router's own additions to the top's stages
 TOP_PLACE_INPUTS += $(wildcard $(PNR_HOOKS)/top_*.tcl)
+
+# the grade's spare cells, created in its place stage
+TOP_PLACE_INPUTS += $(if $(GRADE),flow/top/spares.tcl)

@@ -1,0 +1,27 @@
+# The 1 GHz grade's own checks, included by the Makefile. make grade-TARGET
+# runs these in the grade's build folder.
+
+# Every own check of the grade, on its finished layouts, its sign-off reports
+# and the patched RTL that it implements
+GRADE_OWN_CHECKS ?= check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions \
+  check-scan-tile check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing \
+  check-floorplan-tile-final check-floorplan-top-final equiv-tile-final equiv-top-final
+GRADE_OWN_VARIABLES = TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish \
+  RESET_X_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(patsubst tb/%,$(ECO_SRC)/tb/%,$(RESET_X_RTL)))"
+
+own-checks-1ghz: $(ECO_SRC)/applied
+	@test -n "$(GRADE)" || { echo "own-checks-1ghz: run it as make grade-own-checks-1ghz"; exit 1; }
+	@failed=""; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_OWN_VARIABLES) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the 1 GHz grade failed:$$failed"; exit 1; fi; \
+	echo "own checks of the 1 GHz grade passed"
+.PHONY: own-checks-1ghz
+
+# At 1.000 ns a cfg_clk edge drifts only 6 ps a cycle against clk, so one
+# drain sweep can leave a phase step without a hit (seed 9 leaves step 8).
+# The grade runs a second sweep, so that together they reach every step.
+ifneq ($(GRADE),)
+ECO_TB_RUNS += "+test=tile_busy +seed=10"
+endif
