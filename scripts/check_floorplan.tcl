@@ -404,17 +404,36 @@ if {$kind eq "top"} {
 }
 
 # Scan
-# Every flop but a reset synchronizer's is a scan flop with its SE on the scan
-# enable port. Until the chains are stitched each SI is looped to its own QN.
+# Every flop is a scan flop with its SE on the scan enable port, except those
+# that the settings leave off the chains: the reset synchronizers and, where
+# a spare prefix is set, the spare flops. Until the chains are stitched each
+# SI is looped to its own QN. A scan flop whose SI is tied or open is off the
+# chains, and fails.
+set tie_outputs [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set tie_outputs $iterm 1
+      }
+    }
+  }
+}
+set spare_flops 0
+set synchronizer_flops 0
 set plain {}
-set excluded 0
+set off_chains {}
 set loose_enable {}
 set looped 0
 set stitched 0
 foreach inst $flops {
   set name [$inst getName]
   if {[matches $name $scan_exclude]} {
-    incr excluded
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* $name]} {
+      incr spare_flops
+    } else {
+      incr synchronizer_flops
+    }
     continue
   }
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -428,13 +447,26 @@ foreach inst $flops {
   lassign [trace_back [[$inst findITerm SI] getNet]] source inverted
   if {$source eq [$inst findITerm QN] && !$inverted} {
     incr looped
+  } elseif {$source eq "" || [dict exists $tie_outputs $source]} {
+    lappend off_chains $name
   } else {
     incr stitched
   }
 }
-set scan_flops [expr {$looped + $stitched}]
-result "scan flops" [expr {$scan_flops > 0 && ![llength $plain]}] \
-  "$scan_flops scan flops, $excluded reset synchronizer flops not counted, [llength $plain] plain flops [lindex $plain 0]"
+set scan_flops [expr {$looped + $stitched + [llength $off_chains]}]
+set text "$scan_flops scan flops, [llength $plain] plain flops"
+if {[llength $plain]} {
+  append text " ([lindex $plain 0] first)"
+}
+append text ", [llength $off_chains] off the chains outside the plan"
+if {[llength $off_chains]} {
+  append text " ([lindex $off_chains 0] first)"
+}
+append text "; off the chains by plan: $synchronizer_flops reset synchronizer flops"
+if {[info exists spare_prefix]} {
+  append text ", $spare_flops spare flops (${spare_prefix}*)"
+}
+result "scan flops" [expr {$scan_flops > 0 && ![llength $plain] && ![llength $off_chains]}] $text
 result "scan enable" [expr {$scan_flops > 0 && ![llength $loose_enable]}] \
   "[llength $loose_enable] scan flops with SE not on $scan_enable [lindex $loose_enable 0]"
 

@@ -20,7 +20,7 @@ proc stitch_top_chains {chain_count register_clock band_height leaf_band_height 
   set core_flops {}
   set config_flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![chain_flop $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -209,6 +209,15 @@ proc port_buffer {block port master_name direction near} {
   return [$inst findITerm A]
 }
 
+# Every scan flop belongs on a chain but the spares, which the settings name
+# by a prefix.
+proc chain_flop {inst} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {![info exists ::spare_prefix] || ![string match ${::spare_prefix}* [$inst getName]]}]
+}
+
 proc net_driver {net} {
   if {$net eq "NULL"} {
     return ""
@@ -238,7 +247,7 @@ proc write_top_chains {file chain_count} {
   set block [ord::get_db_block]
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[chain_flop $inst]} {
       incr flop_count
     }
   }
