@@ -61,7 +61,27 @@ foreach net [$block getNets] {
     }
   }
   set driver [net_driver $net]
-  if {$registers && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {!$registers || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+
+  # Only a leaf whose buffers lead straight back to the clk port will do: one
+  # behind a clock gate, or on cfg_clk, would not give the SRAM every clk edge.
+  set source [$driver getInst]
+  set free 0
+  while {1} {
+    set input [[$source findITerm A] getNet]
+    set upstream [net_driver $input]
+    if {$upstream eq ""} {
+      set free [expr {[lsearch -exact [lmap bterm [$input getBTerms] {$bterm getName}] clk] >= 0}]
+      break
+    }
+    if {![string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+      break
+    }
+    set source [$upstream getInst]
+  }
+  if {$free} {
     lappend leaf_drivers [$driver getInst]
   }
 }
