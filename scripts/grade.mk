@@ -25,3 +25,11 @@ own-checks-1ghz: $(ECO_SRC)/applied
 ifneq ($(GRADE),)
 ECO_TB_RUNS += "+test=tile_busy +seed=10"
 endif
+
+# Table of the grade top's spare groups for doc/spares.rst, from its finish DEF
+spare-table: $(OUT)/$(TOP)/finish/$(TOP).odb scripts/spare_table.py
+	@test -n "$(GRADE)" || { echo "spare-table: run it as make grade-spare-table"; exit 1; }
+	@python3 scripts/spare_table.py $(BUILD)/$(TOP)/finish/$(TOP).def spare_ > doc/spares.rst.part
+	@mv doc/spares.rst.part doc/spares.rst
+	@echo "wrote doc/spares.rst"
+.PHONY: spare-table
