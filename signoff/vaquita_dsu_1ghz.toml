@@ -75,7 +75,7 @@ figure = "period_ns"
 max = 1.0
 
 [power]
-# The tile's own sign-off reads 5.12 mW at TT, rounded up here. Without it the
-# analysis counts the tiles as drawing nothing whenever the tile's report is
-# not at hand.
-macro_mw.dsu_tile = 5.2
+# The grade's tile reads 6.04 mW at TT in its own sign-off, rounded up here.
+# Without it the analysis counts the tiles as drawing nothing whenever the
+# tile's report is not at hand.
+macro_mw.dsu_tile = 6.1
