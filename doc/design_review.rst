@@ -101,3 +101,46 @@ elements, since that would stall every core's in-order drain. The 29-cycle
 engine period holds only if the last iteration writes the staging register
 directly: a separate hand-off cycle gives 36/30 = 1.200 results a cycle, which
 misses once the fill time is counted.
+
+Release 1.3 adds a 1 GHz speed grade beside the 900 MHz line. Its plan was
+reviewed in the same way, and the slack shifts at 1.000 ns, the 467 ps left
+inside a core port path, the configuration and scan port budgets, the power
+figure and the IR figures were recomputed and held. Three faults were found
+and fixed in the plan (G1 to G3), one was partly true and is covered by a
+required run (G4), and one rested on older text and is not a fault of the
+design (G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - the grade edits the constraints that the 900 MHz configurations read: with the period a setting of both levels' functional SDCs, the signed-off 1.1 and 1.2 configurations would read files that are not the released ones, and a hand-off SDC written from them could change
+     - medium
+     - the grade has constraint files of its own at each level (``constraints/*_1ghz*.sdc``), and every constraint file of the 900 MHz line stays as released. The flow scripts take the grade's settings only from ``flow/*/settings_1ghz.tcl``, and make holds the 900 MHz line's outputs to release 1.2's SHA-256 sums
+     - ``git diff 2ffdb92 -- constraints/`` lists only the grade's new files; ``make check-release-sums``, which failed once on a build with one changed and one added hand-off file (``runs/2026-12-22-grade-1ghz.rst``)
+   * - G2
+     - two runs are not one sign-off: a separate ``make signoff-1ghz`` would leave the grade outside the one ``make signoff`` from a clean checkout that counts
+     - medium
+     - ``make signoff`` builds both lines and signs off all five configurations one after another, with every own check of each
+     - the release 1.3 clean run: SIGNOFF PASS at all five configurations and every own check in one ``make signoff``
+   * - G3
+     - spare scan flops fail the scan check: about 420 spares, some of them scan flops, are placed after global placement with tied inputs and join no chain, and the check allowed only the reset synchronizers off the chains
+     - low
+     - spares carry the prefix ``spare_`` and are listed with the reset synchronizers as the only flops off the chains, in the scan plan (``spec.rst``) and in the check
+     - the grade's floorplan and scan check passing with the spares listed, and failing once on a copy of the layout with a spare flop renamed outside the prefix
+   * - G4
+     - one crossing phase at 1 GHz (partly true): ``cfg_clk`` at 4.0 ns is exactly four core periods, so exact periods would meet every crossing at one phase. The bench runs ``cfg_clk`` 0.15% slow, which still drifts, but only 6 ps a ``cfg_clk`` cycle
+     - medium
+     - no bench change; the grade's bench runs must show every phase step covered
+     - the grade's ``+test=tile_busy`` runs printing their hits by phase step: seed 9 alone leaves step 8 without a hit at 1.000 ns, so the grade adds a second sweep (seed 10), and together they reach all twelve steps, with all runs well within 40 s
+   * - G5
+     - 1.6 results a cycle unreachable at three engines (not a fault): the plan's early sections still describe three engines a tile, 36/29 = 1.241 a cycle
+     - none
+     - the design runs at ``ENGINES`` = 4 since the trial synthesis (48/29 = 1.655)
+     - the grade's ``+test=workload`` run: 1.655 results a cycle at 1.000 ns

@@ -571,6 +571,69 @@ top's, and the tile's views and the top's LEF to those of release 1.0. No
 sign-off run reads the top's LEF or Liberty. The read-back step is their only
 check.
 
+The 1 GHz grade
+---------------
+
+Release 1.3 adds a second implementation of release 1.2's block with ``clk``
+at 1.000 ns (1 GHz) at SS. It has the same ports, pin places, outline,
+layers, power grid and bump positions as the 900 MHz block, and the same
+function, ``TILE_BUSY`` included, so the sections above hold for it except
+where this one says otherwise. ``make grade-handoff-tile grade-handoff-top``
+writes its views into ``build/1ghz/handoff/dsu_tile/`` and
+``build/1ghz/handoff/vaquita_dsu/``, with the same files as the 900 MHz
+folders, read back the same way. Its mode SDCs are written from the grade's
+constraints (``constraints/vaquita_dsu_1ghz.*.sdc``). The figures below come
+from the grade's development build (``runs/2026-12-22-grade-1ghz.rst`` and
+``runs/2026-12-22-grade-signoff.rst``).
+
+The port budgets outside the block are unchanged: 500 ps on the core ports,
+1.8 ns on the register port, 40% of the period on the reset and scan ports.
+At 1.000 ns that leaves 467 ps inside a core port path. ``cfg_clk`` stays at
+4.0 ns. ``scan_en`` must be set at least one shift period (10 ns) before the
+first shift edge and held through the shift, and no change of it within a
+functional cycle is supported at this grade (``spec.rst``, section The 1 GHz
+grade).
+
+==================================================  ==============  ==============
+Clock figure of the grade's top (ps)                Slow corner     Fast corner
+==================================================  ==============  ==============
+mean ``clk`` arrival at the column's registers      466.0           294.0
+``clk`` at the twelve tile clock pins               282.9 to 292.5  162.9 to 170.2
+``cfg_clk`` at its registers (rising edge)          183.5 to 214.4
+inside a tile, clock pin to registers               178.4 to 223.5
+==================================================  ==============  ==============
+
+The first two rows come from ``reports/clock_tiles.rpt`` of the grade top's
+``finish`` stage, the third from its ``reports/clock.rpt``, and the last from
+the grade tile's ``reports/clock.rpt``, all with extracted wires.
+
+In the grade's whole sign-off runs (run "1 GHz record"), the worst port path
+meets its budget with +61.5 ps of setup at SS (``res2_ready`` into the reorder
+buffer's output word) and +8.2 ps of hold at FF, and with +62.6 ps and
++9.5 ps in flat timing. The static drops at TT are 0.39% (VDD) and 0.32%
+(VSS) in the tile, 1.37% and 1.89% at the top, and 1.76% and 2.22% for both
+together, against 1.0%, 2.0% and 3%. The workload draws 131.0 mW at TT: the
+twelve tiles 72.5 mW, the four SRAMs 39.0 mW with the 16 mW allowance for
+analysis, and the top's own cells 19.6 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's top holds 422 spare cells in 51 groups, for a fix in the metal
+layers alone. Each group stands in one row among the cells of the unit that
+its name gives, with a ``TIELOx1_ASAP7_75t_R`` that holds every input of the
+group low. The outputs are open. A group holds two ``NAND2x1``, two
+``NOR2x1``, two ``INVx2``, a ``BUFx4`` and an ``AO22x1``, which serves as a
+2-input mux with one of the group's inverters on its select. Fourteen groups
+also hold an ``SDFHx1`` scan flop on the clock leaf beside it (``cfg_clk`` in
+the register block, ``clk`` elsewhere). Its SI, SE and D are tied low, so it
+stores 0 (``QN`` at 1) from the first edge on. The spare flops are on no scan chain. All cells
+are ``_R`` flavour. The table lists each group's extent in the finished
+layout of the grade's development build, and is written from its DEF by
+``make grade-spare-table``.
+
+.. include:: spares.rst
+
 Known limits and open items
 ---------------------------
 
@@ -589,7 +652,11 @@ that remain are these:
 - The kit has no antenna rules, so sign-off's antenna check has nothing to
   judge at either level, and the top's LEF carries no antenna figures.
 - A change of ``scan_en`` at the functional period is not signed off (see
-  Scan).
+  Scan), and the 1 GHz grade does not support one (see The 1 GHz grade).
+- The 1 GHz grade is signed off on its development build only, by whole
+  sign-off runs of its tile and top (``runs/2026-12-22-grade-signoff.rst``).
+  Release 1.3 waits for one ``make signoff`` from a clean checkout that passes
+  all five configurations.
 - The flat timing did not run the TT corner, minimum pulse width, the slew,
   capacitance and fanout limits, or crosstalk.
 - DRC is judged without the rules that stock ASAP7 blocks also break, and

@@ -7,7 +7,8 @@ between its two core pairs. It takes binary64, binary32 and binary16 elements
 from the four cores, computes them on twelve identical tiles of radix-4
 recurrence engines, and returns each core's results in element order through
 a reorder SRAM for that core. It is built in the ASAP7 PDK and closed at
-900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C).
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C), and again in a
+1 GHz speed grade (see The 1 GHz grade).
 
 What the cores and software see at the ports and registers is given in
 ``interface.rst``. This page gives how the block is built and the sizes and
@@ -236,7 +237,14 @@ A reset of one domain alone leaves the other running:
 Scan
 ----
 
-Every flip-flop except those of the reset synchronizers is a scan flop. Each
+Every flip-flop except those of the reset synchronizers is a scan flop, and
+every scan flop is on a chain except the spare flops of the 1 GHz grade's top
+(see The 1 GHz grade below). The reset synchronizers stay plain because no
+scan flop of the kit has an asynchronous reset. The spares are held for a
+later metal-only fix, which may put one on a chain or use it as a plain flop,
+so they carry the prefix ``spare_``, take their SI, SE and D from a tie cell,
+and are left off the chains. The scan check counts both kinds and fails on
+any other flop that is off the chains. Each
 tile has four chains with declared ports (``scan_en``, ``scan_in[3:0]``,
 ``scan_out[3:0]``). The top joins chain k of the twelve tiles in turn with a
 share of its own ``clk`` registers into top chain k (0 to 3), and its
@@ -471,3 +479,65 @@ The top's comes from the count by unit, in which the four reorder units are
 limit is twice the planned size, because synthesis settings alone move the
 count by about half. The tile's outline is sized from the placed tile, as
 described above.
+
+The 1 GHz grade
+---------------
+
+Release 1.3 adds a second implementation of release 1.2's function beside
+the 900 MHz line, with ``clk`` at 1.000 ns at SS. Its RTL is ``rtl/`` with
+``eco/rtl.patch`` applied and its bench the patched bench, as for the ECO, but
+both levels are synthesized and laid out anew, so ``TILE_BUSY`` is native
+logic there. Every other limit stays as above: 33 ps and 8 ps of uncertainty,
+5% OCV, 500 ps of delay outside each core port, 1.8 ns each way at the
+register port on ``cfg_clk`` at 4.0 ns, shift at 10 ns, the outlines,
+column, channels, pin windows and power grid of release 1.2, and the IR and
+SLVT shares. The 900 MHz line keeps its constraints, scripts and outputs, and
+``make check-release-sums`` holds its outputs to release 1.2's. The grade has
+constraint files of its own (``constraints/*_1ghz*.sdc``), settings of its
+own that each level reads after its 900 MHz settings
+(``flow/*/settings_1ghz.tcl``), and builds in ``build/1ghz``.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+==========================  =========  ==========  ===========================
+Path                        900 MHz    1 GHz       Note
+==========================  =========  ==========  ===========================
+core port path, inside      578 ps     467 ps      period less 500 and 33
+tile bus into a tile        658 ps     547 ps      the SDC's 420 unchanged
+tile bus out of a tile      778 ps     667 ps      the SDC's 300 unchanged
+register port, inside       2167 ps    2167 ps     ``cfg_clk`` unchanged
+crossing bound              1111 ps    1000 ps     one core period
+==========================  =========  ==========  ===========================
+
+The tile's budgets for its buses are set by the wires in the top, not by the
+period, so they stay at 420 ps in and 300 ps out. The recurrence keeps one
+radix-4 iteration a cycle and binary64 latency stays at 42 cycles.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so sign-off times
+it only at the 10 ns shift period. The flows time it at the functional period
+as well, because they read one SDC with ``scan_en`` free. At 1.000 ns the top
+cannot bring it to the far tiles' clock gates within a functional cycle (the
+gates' test enables have 64 ps of setup and are clocked about 120 ps before
+the tile's registers), so the grade does not claim a scan enable that
+switches within a functional cycle. The grade's tile still repairs
+``scan_en`` as arriving 480 ps after its registers' clock, which is what
+release 1.2's top delivers to the farthest tile at the grade's budget plus
+70 ps. The grade's top times it from its mean clock arrival, the earliest
+that its SDC's minimum allows.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's top has 422 spare cells for later metal-only fixes, about 1% of
+its cells, in 51 groups of eight gates with a tie cell each: two NAND2, two
+NOR2, two inverters, a buffer and an AO22, which serves as a 2-input mux with
+one of the group's inverters on its select, since the kit has no mux. Fourteen
+of the groups also hold an SDFHx1 scan flop. The groups stand among the cells
+of the scheduler (8), the register block (4), each reorder unit (7 each) and
+the return arbiter (11), and are created after global placement. The logic
+spares and tie cells are dont_touch. The flops are not, so the clock tree
+builder takes them as sinks: those of the register block on ``cfg_clk``, the
+others on ``clk``. ``integration.rst`` lists them by kind and place. The
+grade's tile has no spares, which keeps its utilization at the target.
+

@@ -649,10 +649,144 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores at low priority beside clean sign-off 4: 11 passed, 0 failed, in 52 min 39 s
+   * - 1 GHz tile 1
+     - 2026-12-22
+     - a805287 settings, scan_en at 740
+     - tile
+     - clock tree
+     - -44.4
+     - -507.3
+     - +6.1
+     -
+     -
+     - 2,838.5 um2 at the floorplan
+     - repair stalls on scan_en into the clock gates' test enables (-59.9 ps, 44 ps left against 64 ps of setup) (``2026-12-22-grade-1ghz.rst``)
+   * - 1 GHz tile 2
+     - 2026-12-22
+     - scan_en at 480
+     - tile
+     - global route
+     - +39.6 (clock tree)
+     - 0
+     - +10.0
+     - 2
+     -
+     - 3,096.4 um2, 54.3%
+     - two M4 gcells one track over beside engine 0
+   * - 1 GHz tile 3
+     - 2026-12-22
+     - route adjustment 0.20
+     - tile
+     - finish
+     - +25.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 3,132.7 um2, 54.9%
+     - sign-off slack +38.1 ps, hold +9.26 ps; kept
+   * - 1 GHz tile 4
+     - 2026-12-22
+     - scan_en at -4,590
+     - tile
+     - finish
+     - -55.4
+     - -3,259.8
+     - +10.2
+     - 0
+     -
+     -
+     - scan_en left unrepaired at the functional period; taken back
+   * - 1 GHz top 1
+     - 2026-12-22
+     - scan_en from the SDC
+     - top
+     - placement
+     - -185.4
+     - -1,227.7
+     -
+     -
+     -
+     - 7,567.8 um2
+     - scan_en into the far tiles' clock gates, and the unstitched chain ends
+   * - 1 GHz top 2 to 4
+     - 2026-12-22
+     - scan_en at -5,000 and 0
+     - top
+     - finish
+     - +5.8
+     - 0
+     - -5,388 and -234
+     - 0
+     -
+     -
+     - the timer swaps a maximum under the minimum, so hold on scan_en reads wrong; stopped
+   * - 1 GHz top 5
+     - 2026-12-22
+     - scan_en at 500
+     - top
+     - finish
+     - +13.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     -
+     - sign-off slack +19.5 ps; equivalence refuted at two SRAMs' clock pins, hung on gated leaves
+   * - 1 GHz top 6
+     - 2026-12-22
+     - 37c12c2
+     - top
+     - finish
+     - +56.0
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,850.4 um2, 40,768 cells
+     - SRAM clocks only from the free clk tree; equivalence passes; sign-off slack +61.5 ps, hold +8.2 ps
+   * - 1 GHz record
+     - 2026-12-22
+     - c130080
+     - tile and top
+     - sign-off
+     - +38.1 (tile), +61.5 (top)
+     - 0
+     - +9.3 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3,132.7 um2 tile, 7,850.4 um2 top
+     - whole runs with ``--record``, SIGNOFF PASS (27 and 29 checks) in 30 and 64 minutes; every own check of the grade passes (``2026-12-22-grade-signoff.rst``)
+   * - line900
+     - 2026-12-22
+     - a805287 and 37c12c2
+     - tile, top and top (ECO)
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - the 900 MHz line rebuilt in a folder of its own with this job's scripts, twice: all 45 files equal to ``signoff/release_1.2.sha256``
+   * - CI, 1 GHz grade
+     - 2026-12-22
+     - 37c12c2 with the grade's CI
+     - tile and top, both lines
+     - gpl (tiles), synthesis (tops)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, six cores at low priority beside two sign-off runs: 17 passed, 0 failed, in 56 min 15 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
 come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
 from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from the ECO'd
 top of "clean sign-off 4". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
-"ECO record", with the cells that the ECO added highlighted.
+"ECO record", with the cells that the ECO added highlighted, and
+``doc/images/vaquita_dsu_1ghz_routed.png`` the 1 GHz grade's top of "1 GHz
+top 6", which "1 GHz record" signed off.

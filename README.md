@@ -6,7 +6,7 @@ and square roots from four cores, computes them on twelve tiles of four
 radix-4 recurrence engines each, and returns every core's results in order
 through a reorder SRAM for that core. Results are bit-exact IEEE 754 in the
 five RISC-V rounding modes. It is built in the ASAP7 PDK for 900 MHz at the
-slow corner.
+slow corner, and in a second speed grade for 1 GHz.
 
 ![The routed top of release 1.2: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
 
@@ -15,6 +15,53 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/integration.rst](doc/integration.rst), the review of its plan in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
+
+## The 1 GHz grade (release 1.3, not yet released)
+
+The 1 GHz grade implements release 1.2's function again, `TILE_BUSY`
+included, with `clk` at 1.000 ns at SS and every other limit as specified. It
+is built by `make grade-TARGET` into `build/1ghz/`, from the RTL and bench
+with the patches of `eco/` applied, its own constraint files
+(`constraints/*_1ghz*.sdc`), its own settings (`flow/*/settings_1ghz.tcl`) and
+its own sign-off configurations (`signoff/dsu_tile_1ghz.toml`,
+`signoff/vaquita_dsu_1ghz.toml`), and hands off in `build/1ghz/handoff/`. The
+grade's top has 422 spare cells for metal-only fixes. The 900 MHz line
+rebuilds byte for byte as release 1.2, which `make check-release-sums` checks
+against `signoff/release_1.2.sha256`
+([runs/2026-12-22-grade-1ghz.rst](runs/2026-12-22-grade-1ghz.rst)).
+
+**Status.** Both grade configurations end `SIGNOFF PASS` in whole runs with
+`--record` on the development build of commit `c130080` (run "1 GHz
+record"), and every own check of the grade passes
+([runs/2026-12-22-grade-signoff.rst](runs/2026-12-22-grade-signoff.rst)).
+Release 1.3 is not declared yet: it needs one `make signoff` from a clean
+checkout that passes all five configurations, which has not run. Nothing of
+the grade is in [signoff/pending](signoff/pending). The signed-off product
+is still release 1.2.
+
+| Target | Limit | 1 GHz grade, development build |
+|---|---|---|
+| core clock, every corner and mode | 1.000 ns | tile +38.1 ps setup (SS), +9.3 ps hold (FF); top +61.5 ps setup (SS), +8.2 ps hold (FF) |
+| flat timing across the hierarchy | no negative slack | +38.1 ps setup (SS), +9.3 ps hold (FF); port paths +62.6 ps, +9.5 ps |
+| binary64 latency, no contention | 44 cycles | 42 cycles at 1.000 ns |
+| sustained binary64 results a cycle | 1.6 | 1.655 at 1.000 ns |
+| tile utilization | 54% | 54.9% after the clock tree |
+| SLVT share of cells | 32% | tile 1.1%, top 4.5% |
+| static IR drop, tile, top, both | 1.0%, 2.0%, 3% | VDD 0.39%, 1.37%, 1.76%; VSS 0.32%, 1.89%, 2.22% |
+| operand file share of tile cell area | 35% | 25.5% |
+| spare cells in the top | about 1% | 422 in 51 groups, 14 of them flops, off the scan chains |
+| workload power at TT, block | | 131.0 mW |
+
+The grade does not support a change of `scan_en` within a functional cycle:
+the top cannot bring it to the far tiles' clock gates in time at 1.000 ns, so
+its flows time it from the clock edge, and sign-off times it only at the
+10 ns shift period, as for the 900 MHz line. The grade's worst port path
+(`res2_ready` into the reorder buffer's output words) still carries hold
+buffers that its clock skew at FF asks for. The top's VSS drop is 1.89% of its
+2.0%. While the grade was built, the finished top's equivalence check found
+that the clock tree script could hang an SRAM's clock on a gated leaf; the
+script now takes only free `clk` leaves, and the 900 MHz line, whose SRAMs
+were on free leaves, is unchanged.
 
 ## Release 1.2
 
@@ -178,9 +225,12 @@ four threads), and
     make signoff THREADS=8 SIGNOFF_CORES=8
 
 does the same from a clean build folder, with the ECO'd top of release 1.2
-in `build/handoff/vaquita_dsu_eco/`, and then runs the whole sign-off of the
-tile, the base top and the ECO'd top and the own checks (182 minutes in
-run "clean sign-off 4").
+in `build/handoff/vaquita_dsu_eco/` and the 1 GHz grade in
+`build/1ghz/handoff/`, checks that the 900 MHz line's outputs are release
+1.2's byte for byte (`make check-release-sums`), and then runs the whole
+sign-off of the five configurations (the tile, the base top, the ECO'd top,
+the grade's tile and the grade's top) and the own checks of each. The three
+900 MHz configurations alone took 182 minutes in run "clean sign-off 4".
 
 The test command, which CI runs, is
 
@@ -191,7 +241,10 @@ at both levels (lock, design, bench, mutants and coverage), the tile's flow from
 synthesis through global placement, the equivalence check of that netlist
 against the RTL, the floorplan and scan check, and the early sign-off of both
 levels, and the same function checks of the ECO'd top of release 1.2 on the
-patched RTL and bench. Steps that don't depend on each other run side by
+patched RTL and bench. For the 1 GHz grade it adds the lock, design and
+bench checks of both grade configurations (the bench at 1.000 ns), the
+grade's tile flow through global placement, and the early sign-off of the
+grade's tile and top. Steps that don't depend on each other run side by
 side, each on a fixed number of cores within `nproc`, and the test took
 17 min 32 s on 15 idle cores. It ends with a line `N passed, N failed` and the wall time.
 
@@ -213,7 +266,9 @@ Other targets of the Makefile:
 | `make eco-finish handoff-eco` | the ECO of release 1.2 on the finished base top (stages `eco_logic`, `eco_place`, `eco_route`, `eco_finish`), and the ECO'd top's hand-off views in `build/handoff/vaquita_dsu_eco/` |
 | `make equiv-eco`, `make eco-own-checks` | the ECO'd top's layout netlist against the patched RTL, and the own checks that read the top, run on the ECO'd top |
 | `make eco-paths`, `make eco-picture` | the worst paths through the ECO's cells at SS and FF, and a picture of the column with them highlighted |
-| `make signoff` | the tile, the base top and the ECO'd top from a clean checkout to GDS, the whole sign-off of each with the release bars, the own checks and the count of the top's added cells |
+| `make grade-TARGET` | any target above for the 1 GHz grade, in `build/1ghz/` (for example `make grade-handoff-tile grade-handoff-top`, `make grade-eco-bench`, `make grade-own-checks-1ghz`, `make grade-spare-table`) |
+| `make release-sums`, `make check-release-sums` | the SHA-256 sums of the 900 MHz line's outputs, written once from release 1.2's clean build, and the check of a build against them |
+| `make signoff` | both lines from a clean checkout to GDS, the check of the 900 MHz line against release 1.2's sums, the whole sign-off of all five configurations with the release bars, the own checks and the count of the top's added cells |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
