@@ -92,6 +92,17 @@ levels' committed IR feed points hold for the grade's layouts, and ``make
 grade-handoff-tile grade-handoff-top`` wrote and read back both hand-off
 folders.
 
+A fresh build
+-------------
+
+A fresh clone of ``1717208`` with ``build/`` linked to an empty folder built
+both lines with ``make handoff-tile handoff-top handoff-eco grade-handoff-tile
+grade-handoff-top THREADS=8`` in 14 min 51 s. ``make check-release-sums``
+passed on it (45 files equal to release 1.2's), and the grade's 30 files that
+were compared (both hand-off folders, both finish DEFs and GDS, both
+synthesized netlists and the tile's LEF) are byte-identical to those of the
+development build that the runs above signed off.
+
 CI
 --
 

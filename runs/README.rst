@@ -769,6 +769,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - the 900 MHz line rebuilt in a folder of its own with this job's scripts, twice: all 45 files equal to ``signoff/release_1.2.sha256``
+   * - fresh build 1.3
+     - 2026-12-22
+     - 1717208
+     - tile, top and top (ECO); grade's tile and top
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - both lines from a fresh clone in 14 min 51 s: the 900 MHz line equal to ``signoff/release_1.2.sha256``, the grade's hand-off, layouts and netlists byte-identical to those of "1 GHz record"
    * - CI, 1 GHz grade
      - 2026-12-22
      - 37c12c2 with the grade's CI
