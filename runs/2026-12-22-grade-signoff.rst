@@ -103,6 +103,25 @@ were compared (both hand-off folders, both finish DEFs and GDS, both
 synthesized netlists and the tile's LEF) are byte-identical to those of the
 development build that the runs above signed off.
 
+With the release bars
+---------------------
+
+On that fresh clone, with the locked copy beside it, the grade's two
+configurations then ran whole with ``--release``, one after the other
+(``-j 8``, 82 min 20 s together)::
+
+  SIGNOFF PASS dsu_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vaquita_dsu_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock check passed in both, and the record check compared every recorded
+figure (19 and 20 items) within its 2%. ``make grade-own-checks-1ghz THREADS=4`` on the same build
+then passed every own check of the grade in 20 min 42 s, with the same
+figures as on the development build (flat timing +38.1 ps setup at SS and
++9.3 ps hold at FF, total IR drop 1.76% and 2.22%, both finished netlists
+equivalent to the patched RTL). This is not the release run, which must
+build and sign off both lines in one ``make signoff``, but it shows the
+grade's part of it on the same files.
+
 CI
 --
 

@@ -781,6 +781,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - both lines from a fresh clone in 14 min 51 s: the 900 MHz line equal to ``signoff/release_1.2.sha256``, the grade's hand-off, layouts and netlists byte-identical to those of "1 GHz record"
+   * - 1 GHz release bars
+     - 2026-12-22
+     - 1717208
+     - grade's tile and top
+     - sign-off
+     - +38.1 (tile), +61.5 (top)
+     - 0
+     - +9.3 (tile), +8.2 (top)
+     - 0
+     - 0
+     - 3,132.7 um2 tile, 7,850.4 um2 top
+     - the grade's two configurations with ``--release`` on the fresh build, one after the other in 82 minutes: SIGNOFF PASS (28 and 30 checks), lock and record passing; own checks of the grade on the same build (``2026-12-22-grade-signoff.rst``)
    * - CI, 1 GHz grade
      - 2026-12-22
      - 37c12c2 with the grade's CI

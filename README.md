@@ -34,8 +34,12 @@ against `signoff/release_1.2.sha256`
 `--record` on the development build of commit `c130080` (run "1 GHz
 record"), and every own check of the grade passes
 ([runs/2026-12-22-grade-signoff.rst](runs/2026-12-22-grade-signoff.rst)).
-Release 1.3 is not declared yet: it needs one `make signoff` from a clean
-checkout that passes all five configurations, which has not run. Nothing of
+A fresh clone of `1717208` rebuilt both lines byte for byte (the 900 MHz
+line as release 1.2, the grade as the development build), and on it both
+grade configurations passed again with the release bars, the lock and record
+checks included (run "1 GHz release bars"). Release 1.3 is not declared yet:
+it needs one `make signoff` from a clean checkout that passes all five
+configurations, which has not run. Nothing of
 the grade is in [signoff/pending](signoff/pending). The signed-off product
 is still release 1.2.
 
