@@ -584,7 +584,9 @@ writes its views into ``build/1ghz/handoff/dsu_tile/`` and
 folders, read back the same way. Its mode SDCs are written from the grade's
 constraints (``constraints/vaquita_dsu_1ghz.*.sdc``). The figures below come
 from the grade's development build (``runs/2026-12-22-grade-1ghz.rst`` and
-``runs/2026-12-22-grade-signoff.rst``).
+``runs/2026-12-22-grade-signoff.rst``), and release 1.3's clean run
+(``runs/2026-12-22-clean-signoff-1.3.rst``) rebuilt the grade and gave the
+same sign-off figures.
 
 The port budgets outside the block are unchanged: 500 ps on the core ports,
 1.8 ns on the register port, 40% of the period on the reset and scan ports.
@@ -653,10 +655,6 @@ that remain are these:
   judge at either level, and the top's LEF carries no antenna figures.
 - A change of ``scan_en`` at the functional period is not signed off (see
   Scan), and the 1 GHz grade does not support one (see The 1 GHz grade).
-- The 1 GHz grade is signed off on its development build only, by whole
-  sign-off runs of its tile and top (``runs/2026-12-22-grade-signoff.rst``).
-  Release 1.3 waits for one ``make signoff`` from a clean checkout that passes
-  all five configurations.
 - The flat timing did not run the TT corner, minimum pulse width, the slew,
   capacitance and fanout limits, or crosstalk.
 - DRC is judged without the rules that stock ASAP7 blocks also break, and

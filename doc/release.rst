@@ -2,10 +2,94 @@ Vaquita-DSU releases
 ====================
 
 Vaquita-DSU is the shared divide and square-root unit of the four-core
-cluster, hardened in ASAP7 at 900 MHz at the slow corner. Each release below
+cluster, hardened in ASAP7 at 900 MHz at the slow corner, and from release
+1.3 also at 1 GHz in a second speed grade. Each release below
 was signed off by one ``make signoff`` from a clean checkout of its commit, in
 which every level ended ``SIGNOFF PASS`` with the release bars and every own
 check passed.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``41b63c7``, signed off by run "clean sign-off 5"
+(``runs/2026-12-22-clean-signoff-1.3.rst``). It adds a second speed grade
+beside the 900 MHz line: release 1.2's function, ``TILE_BUSY`` included,
+implemented again with ``clk`` at 1.000 ns at SS and every other limit as
+specified. The grade is built natively from ``rtl/`` and the bench with the
+patches of ``eco/`` applied, with no ECO, and hands off in
+``build/1ghz/handoff/``. The 900 MHz line (the tile, release 1.1's base top
+and release 1.2's ECO'd top) is release 1.2's byte for byte, which make
+checks against ``signoff/release_1.2.sha256``, and still hands off in
+``build/handoff/``.
+
+What changed, and how:
+
+- The grade has constraint files of its own at both levels
+  (``constraints/*_1ghz*.sdc``), with ``clk`` at 1,000 ps. Every constraint
+  file that the 900 MHz configurations read is as released.
+- ``make GRADE=1ghz`` (or ``make grade-TARGET``) builds into ``build/1ghz/``
+  and reads ``flow/tile/settings_1ghz.tcl`` and ``flow/top/settings_1ghz.tcl``
+  after each level's settings. Synthesis runs at the grade's period. The
+  tile's scan enable is timed from 480 ps after the clock edge, and its
+  global routing keeps 20% of each layer free. The top's port buffers stand
+  in rows one site apart, outputs first, each by its pin, which cut 32,700 um
+  of wire.
+- The grade's top holds 422 spare cells in 51 groups (``spare_`` prefix), 14
+  of them scan flops, placed after global placement with their inputs tied.
+  The scan plan and the floorplan and scan check list the spare flops beside
+  the reset synchronizers as the only flops off the chains.
+- The top's clock tree script hangs each reorder SRAM's clock only on a leaf
+  whose buffers lead straight back to the ``clk`` port. The grade's first top
+  had two SRAMs on gated leaves, which its equivalence check caught. The
+  900 MHz line's SRAMs were on free leaves and its layout is unchanged.
+- ``signoff/dsu_tile_1ghz.toml`` and ``signoff/vaquita_dsu_1ghz.toml`` sign
+  the grade off with each level's locked limits and a goal of their own,
+  ``period_ns`` at most 1.0.
+- ``make signoff`` builds both lines, checks the 900 MHz line against release
+  1.2's sums, and runs the whole sign-off of all five configurations with the
+  release bars and the own checks of each.
+- CI adds the lock, design and bench checks of both grade configurations, the
+  bench at 1.000 ns, the grade's tile flow through global placement and the
+  early sign-off of the grade's tile and top.
+
+Figures of the grade against release 1.2, each from its clean run. Latency,
+throughput, mutants and coverage come from the same RTL and bench in both.
+
+=============================================  ==============  ==============  ==============
+Figure                                         Limit           Release 1.2     1.3, 1 GHz
+=============================================  ==============  ==============  ==============
+core clock at every corner and mode            1.111, 1.000    1.111 ns        1.000 ns
+tile setup at SS, hold at FF                   no violation    +80.9, +9.2     +38.1, +9.3
+top setup at SS, hold at FF                    no violation    +113.6, +11.7   +61.5, +8.2
+flat timing setup at SS, hold at FF            no violation    +80.9, +9.2     +38.1, +9.3
+binary64 latency (cycles)                      44              42              42
+binary64 results a cycle                       1.6             1.655           1.655
+tile cell area                                                 3,122.5 um2     3,132.7 um2
+top's routed cell area                                         7,916.4 um2     7,850.4 um2
+top wire length                                                835,773 um      799,250 um
+workload power at TT, block                                    115.96 mW       131.02 mW
+static IR drop, tile (VDD, VSS)                1.0%            0.25%, 0.28%    0.39%, 0.32%
+static IR drop, top (VDD, VSS)                 2.0%            1.17%, 1.76%    1.37%, 1.89%
+static IR drop, tile plus top (VDD, VSS)       3% a rail       1.42%, 2.04%    1.76%, 2.22%
+SLVT share of cells, tile and top              32%             6.0%, 2.2%      1.1%, 4.5%
+spare cells in the top                         about 1%        none            422 (14 flops)
+``make signoff`` from a clean checkout                         182 min         300 min
+=============================================  ==============  ==============  ==============
+
+The time of release 1.3's run covers both lines and five sign-off runs,
+against release 1.2's three. The known limits of the earlier releases below
+still hold for both lines, and these are added for the grade:
+
+- A change of ``scan_en`` within a functional cycle is not supported. The top
+  cannot bring it to the far tiles' clock gates in time at 1.000 ns, so the
+  grade's flows time it from the clock edge, and sign-off times it at the
+  10 ns shift period only.
+- The grade's worst port path, ``res2_ready`` into the reorder buffer's
+  output words, carries hold buffers that its clock skew at FF asks for.
+- The top's VSS drop is 1.89% of its 2.0%, with the grid of release 1.2.
+- The drain sweep of ``+test=tile_busy`` at seed 9 leaves one phase step
+  without a hit at 1.000 ns, so the grade's bench also runs it at seed 10,
+  which covers that step.
 
 Release 1.2
 -----------

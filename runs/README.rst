@@ -805,6 +805,30 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, six cores at low priority beside two sign-off runs: 17 passed, 0 failed, in 56 min 15 s
+   * - clean sign-off 5
+     - 2026-12-22
+     - 41b63c7
+     - both lines, five configurations
+     - sign-off
+     - +80.9 (tile), +113.5 (top), +113.6 (ECO), +38.1 (1 GHz tile), +61.5 (1 GHz top)
+     - 0
+     - +9.2, +11.7, +11.7, +9.3, +8.2
+     - 0
+     - 0
+     - 7,916.4 um2 ECO'd top, 7,850.4 um2 1 GHz top
+     - ``make signoff`` from a fresh clone in 300 minutes: all five configurations SIGNOFF PASS with the release bars, the lock check passing in each, every own check passes, nothing pending; the 900 MHz line's 45 files equal release 1.2's sums; signs release 1.3 off (``2026-12-22-clean-signoff-1.3.rst``)
+   * - CI, release 1.3
+     - 2026-12-22
+     - 41b63c7
+     - tile and top, both lines
+     - gpl (tiles), synthesis (tops)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores at low priority beside clean sign-off 5: 17 passed, 0 failed, in 59 min 23 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

@@ -16,34 +16,35 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
-## The 1 GHz grade (release 1.3, not yet released)
+## Release 1.3: the 1 GHz grade
 
-The 1 GHz grade implements release 1.2's function again, `TILE_BUSY`
-included, with `clk` at 1.000 ns at SS and every other limit as specified. It
-is built by `make grade-TARGET` into `build/1ghz/`, from the RTL and bench
-with the patches of `eco/` applied, its own constraint files
+Release 1.3 is commit `41b63c7`. It adds a second speed grade: release 1.2's
+function, `TILE_BUSY` included, implemented again with `clk` at 1.000 ns at
+SS and every other limit as specified. The grade is built by
+`make grade-TARGET` into `build/1ghz/`, from the RTL and bench with the
+patches of `eco/` applied, its own constraint files
 (`constraints/*_1ghz*.sdc`), its own settings (`flow/*/settings_1ghz.tcl`) and
 its own sign-off configurations (`signoff/dsu_tile_1ghz.toml`,
 `signoff/vaquita_dsu_1ghz.toml`), and hands off in `build/1ghz/handoff/`. The
-grade's top has 422 spare cells for metal-only fixes. The 900 MHz line
-rebuilds byte for byte as release 1.2, which `make check-release-sums` checks
-against `signoff/release_1.2.sha256`
+grade's top has 422 spare cells for metal-only fixes. The 900 MHz line is
+release 1.2's byte for byte and still hands off in `build/handoff/` (the
+ECO'd top in `build/handoff/vaquita_dsu_eco/`); `make check-release-sums`
+checks that against `signoff/release_1.2.sha256`
 ([runs/2026-12-22-grade-1ghz.rst](runs/2026-12-22-grade-1ghz.rst)).
 
-**Status.** Both grade configurations end `SIGNOFF PASS` in whole runs with
-`--record` on the development build of commit `c130080` (run "1 GHz
-record"), and every own check of the grade passes
-([runs/2026-12-22-grade-signoff.rst](runs/2026-12-22-grade-signoff.rst)).
-A fresh clone of `1717208` rebuilt both lines byte for byte (the 900 MHz
-line as release 1.2, the grade as the development build), and on it both
-grade configurations passed again with the release bars, the lock and record
-checks included (run "1 GHz release bars"). Release 1.3 is not declared yet:
-it needs one `make signoff` from a clean checkout that passes all five
-configurations, which has not run. Nothing of
-the grade is in [signoff/pending](signoff/pending). The signed-off product
-is still release 1.2.
+**Both lines are signed off from a clean build.** One `make signoff` from a
+fresh clone of `41b63c7`, with the locked copy in place and `build/` linked
+to an empty folder, built both lines, found the 900 MHz line's 45 files equal
+to release 1.2's, and ended `SIGNOFF PASS` at all five configurations (the
+tile, the base top, the ECO'd top, the grade's tile and the grade's top) with
+the release bars, the lock check passing in each. Every own check of each
+passed, and [signoff/pending](signoff/pending) is empty. The run took 300
+minutes (run "clean sign-off 5",
+[runs/2026-12-22-clean-signoff-1.3.rst](runs/2026-12-22-clean-signoff-1.3.rst)).
+The commits after `41b63c7` change only documents and run records, which the
+sign-off does not read. The grade's figures below come from that run.
 
-| Target | Limit | 1 GHz grade, development build |
+| Target | Limit | 1 GHz grade, release 1.3 |
 |---|---|---|
 | core clock, every corner and mode | 1.000 ns | tile +38.1 ps setup (SS), +9.3 ps hold (FF); top +61.5 ps setup (SS), +8.2 ps hold (FF) |
 | flat timing across the hierarchy | no negative slack | +38.1 ps setup (SS), +9.3 ps hold (FF); port paths +62.6 ps, +9.5 ps |
@@ -233,8 +234,8 @@ in `build/handoff/vaquita_dsu_eco/` and the 1 GHz grade in
 `build/1ghz/handoff/`, checks that the 900 MHz line's outputs are release
 1.2's byte for byte (`make check-release-sums`), and then runs the whole
 sign-off of the five configurations (the tile, the base top, the ECO'd top,
-the grade's tile and the grade's top) and the own checks of each. The three
-900 MHz configurations alone took 182 minutes in run "clean sign-off 4".
+the grade's tile and the grade's top) and the own checks of each. It took
+300 minutes in run "clean sign-off 5".
 
 The test command, which CI runs, is
 
