@@ -360,16 +360,28 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 # hand-off file. `make release-sums` wrote the list from release 1.2's clean
 # build, and check-release-sums holds a build of the line to it, hand-off
 # folders that hold other files included.
-RELEASE_SUMS := signoff/release_1.2.sha256
+RELEASE_VERSION := 1.2
+RELEASE_LINE := 900 MHz line
 RELEASE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
   $(addprefix $(TILE)/finish/$(TILE),.def .gds) $(addprefix $(TOP)/finish/$(TOP),.def .gds) \
   $(addprefix $(TOP)/eco_finish/$(TOP),.def .gds)
 RELEASE_HANDOFFS := handoff/$(TILE) handoff/$(TOP) handoff/$(TOP)_eco
 
+# The grade's outputs as release 1.3 built them, the base of its metal-only
+# ECO: make grade-release-sums and make grade-check-release-sums.
+ifneq ($(GRADE),)
+RELEASE_VERSION := 1.3
+RELEASE_LINE := 1 GHz grade
+RELEASE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
+  $(addprefix $(TILE)/finish/$(TILE),.def .gds) $(addprefix $(TOP)/finish/$(TOP),.def .gds)
+RELEASE_HANDOFFS := handoff/$(TILE) handoff/$(TOP)
+endif
+RELEASE_SUMS := signoff/release_$(RELEASE_VERSION)$(GRADE_TAG).sha256
+
 release-sums:
 	@cd $(BUILD) && { \
-	  echo "# SHA-256 of the 900 MHz line's outputs in a build of release 1.2,"; \
-	  echo "# written by make release-sums from the build folder"; \
+	  echo "# SHA-256 of the $(RELEASE_LINE)'s outputs in a build of release $(RELEASE_VERSION),"; \
+	  echo "# written by make $(if $(GRADE),grade-)release-sums from the build folder"; \
 	  sha256sum $(RELEASE_LAYOUTS) $$(find $(RELEASE_HANDOFFS) -type f | LC_ALL=C sort); \
 	} > $(ROOT)/$(RELEASE_SUMS).part
 	@mv $(RELEASE_SUMS).part $(RELEASE_SUMS)
@@ -384,9 +396,9 @@ check-release-sums:
 	  [ -z "$$extra" ] || echo "$$extra" | sed 's|^|not in $(RELEASE_SUMS): |'; \
 	  [ -z "$$changed" ] || echo "$$changed"; \
 	  if [ $$status -eq 0 ] && [ -z "$$extra" ]; then \
-	    echo "900 MHz line PASS, $$(wc -l < release_listed.txt) files equal to $(RELEASE_SUMS)"; \
+	    echo "$(RELEASE_LINE) PASS, $$(wc -l < release_listed.txt) files equal to $(RELEASE_SUMS)"; \
 	  else \
-	    echo "900 MHz line FAIL, the build differs from $(RELEASE_SUMS)"; exit 1; \
+	    echo "$(RELEASE_LINE) FAIL, the build differs from $(RELEASE_SUMS)"; exit 1; \
 	  fi
 .PHONY: release-sums check-release-sums
 
