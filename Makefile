@@ -354,6 +354,7 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 -include scripts/own.mk
 -include eco/eco.mk
 -include scripts/grade.mk
+-include eco/single_issue.mk
 
 # The 900 MHz line's outputs as release 1.2 built them: the tile's views, DEF
 # and GDS, the base top's and the ECO'd top's finish DEF and GDS, and every

@@ -26,10 +26,11 @@ ifneq ($(GRADE),)
 ECO_TB_RUNS += "+test=tile_busy +seed=10"
 endif
 
-# Table of the grade top's spare groups for doc/spares.rst, from its finish DEF
-spare-table: $(OUT)/$(TOP)/finish/$(TOP).odb scripts/spare_table.py
+# Table of the grade top's spare groups for doc/spares.rst, with the spares
+# that release 1.4's ECO uses, from the ECO'd top's finish DEF
+spare-table: $(OUT)/$(TOP)/single_issue_finish/$(TOP).odb scripts/spare_table.py
 	@test -n "$(GRADE)" || { echo "spare-table: run it as make grade-spare-table"; exit 1; }
-	@python3 scripts/spare_table.py $(BUILD)/$(TOP)/finish/$(TOP).def spare_ > doc/spares.rst.part
+	@python3 scripts/spare_table.py $(BUILD)/$(TOP)/single_issue_finish/$(TOP).def spare_ > doc/spares.rst.part
 	@mv doc/spares.rst.part doc/spares.rst
 	@echo "wrote doc/spares.rst"
 .PHONY: spare-table

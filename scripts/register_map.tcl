@@ -4,9 +4,12 @@
 # check's copy of the layout netlist is renamed by this list. Registers are
 # matched by their RTL name, the first column of each synthesis's register
 # record.
-# usage: tclsh scripts/register_map.tcl BASE_RECORD PATCHED_RECORD > MAP
+# A metal-only ECO puts new registers on spare flops, which keep their own
+# names: the optional table pairs each such flop with its RTL register, and
+# every register that the patched RTL adds must be in it.
+# usage: tclsh scripts/register_map.tcl BASE_RECORD PATCHED_RECORD [SPARE_TABLE] > MAP
 
-lassign $argv base_record patched_record
+lassign $argv base_record patched_record spare_table
 
 proc read_record {path} {
   set names [dict create]
@@ -38,3 +41,27 @@ dict for {register instance} $base {
   }
 }
 puts stderr "register_map: $pairs of [dict size $base] registers renamed"
+
+if {$spare_table ne ""} {
+  set paired [dict create]
+  set file [open $spare_table]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line flop register
+    if {![dict exists $patched $register]} {
+      error "register_map: $spare_table: $register is not a register of the patched RTL"
+    }
+    puts "$flop [dict get $patched $register]"
+    dict set paired $register $flop
+  }
+  close $file
+  dict for {register instance} $patched {
+    if {![dict exists $base $register] && ![dict exists $paired $register]} {
+      error "register_map: new register $register has no spare flop in $spare_table"
+    }
+  }
+  puts stderr "register_map: [dict size $paired] spare flops paired"
+}
