@@ -405,13 +405,14 @@ check-release-sums:
 
 # Sign-off of every level from a clean checkout: the 900 MHz line (the tile,
 # the base top of release 1.1 and the ECO'd top of release 1.2) and the 1 GHz
-# grade (its tile and top) to GDS and their hand-off views, the check that the
-# 900 MHz line is release 1.2's to the byte, the whole sign-off run of each of
-# the five configurations in turn, the project's own checks on the finished
-# layouts, and the count of the cells that the top's stages added. Every step
-# runs even when an earlier one fails, and the target fails if any did. The
-# runs apply the release bars, so an open item fails them instead of leaving
-# them open.
+# grade (its tile, its top and the ECO'd top of release 1.4) to GDS and their
+# hand-off views, the checks that the 900 MHz line is release 1.2's and the
+# grade release 1.3's to the byte, the whole sign-off run of each of the six
+# configurations in turn, tile before top, the project's own checks on the
+# finished layouts, and the count of the cells that the top's stages added.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did. The runs apply the release bars, so an open item fails them instead of
+# leaving them open.
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= --release
 GRADE_OUT := $(BUILD)/1ghz
@@ -421,6 +422,8 @@ signoff:
 	$(MAKE) --no-print-directory handoff-tile handoff-top handoff-eco || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory check-release-sums || failed="$$failed release-sums"; \
 	$(MAKE) --no-print-directory grade-handoff-tile grade-handoff-top || failed="$$failed layout-1ghz"; \
+	$(MAKE) --no-print-directory grade-check-release-sums || failed="$$failed release-sums-1ghz"; \
+	$(MAKE) --no-print-directory grade-handoff-single-issue || failed="$$failed layout-1ghz-eco"; \
 	$(MAKE) --no-print-directory check-tile-ir-sources || failed="$$failed tile-ir-sources"; \
 	$(MAKE) --no-print-directory check-top-ir-sources || failed="$$failed top-ir-sources"; \
 	$(MAKE) --no-print-directory grade-check-tile-ir-sources || failed="$$failed tile-ir-sources-1ghz"; \
@@ -433,10 +436,13 @@ signoff:
 	  || failed="$$failed $(TILE)_1ghz"; \
 	signoff run signoff/$(TOP)_1ghz.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(GRADE_OUT)/signoff/$(TOP)_1ghz \
 	  || failed="$$failed $(TOP)_1ghz"; \
+	signoff run signoff/$(TOP)_1ghz_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) \
+	  --out $(GRADE_OUT)/signoff/$(TOP)_1ghz_eco || failed="$$failed $(TOP)_1ghz_eco"; \
 	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory grade-own-checks-1ghz || failed="$$failed own-checks-1ghz"; \
+	$(MAKE) --no-print-directory grade-single-issue-own-checks || failed="$$failed own-checks-1ghz-eco"; \
 	$(MAKE) --no-print-directory count-top-buffers || failed="$$failed count-top-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
