@@ -144,3 +144,39 @@ design (G5).
      - none
      - the design runs at ``ENGINES`` = 4 since the trial synthesis (48/29 = 1.655)
      - the grade's ``+test=workload`` run: 1.655 results a cycle at 1.000 ns
+
+Release 1.4 adds ``SINGLE_ISSUE`` to the grade's top by a metal-only ECO on
+its spare cells. Its plan was reviewed in the same way. Each domain's reset
+alone, the first access after each reset, the reset-values load and a write in
+mid-traffic held, and the spare counts, kinds and flop clocks cover the
+logic. Four findings were taken into the plan, two of them partly shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - used spare flops fail the crossing and equivalence checks: the hold bit and the core copy sit in ``spare_regs_*`` and ``spare_scheduler_*`` flops, which match no listed crossing, and the equivalence pairs registers by their RTL names, which the spares lack. ``cfg_wdata[16]`` stays allowed as unread although it is now read
+     - medium
+     - the ECO's configuration names the spare hold flop (``spare_regs_1_flop``) in the settings word's qualified crossing and drops ``cfg_wdata[16]`` from the unread inputs. The project's equivalence pairs the three spare flops with the patched RTL's registers by the fixed table ``eco/single_issue/spare_registers.txt``, and stops when a new register of the patched RTL has no row or a row names no register
+     - the ECO's sign-off runs passing crossings, structure and equivalence; ``make grade-single-issue-equiv`` proving the ECO'd layout netlist equal to the patched RTL, and the table's check failing on a table with a row missing and on one with an unknown register (``runs/2026-12-22-eco-single-issue.rst``)
+   * - M2
+     - no record of the base that the ECO must be metal-only against (partly true): release 1.2's sums cover only the 900 MHz line, and release 1.3's clean run compared the grade's outputs with the development build by figures
+     - medium
+     - ``make grade-release-sums`` wrote ``signoff/release_1.3_1ghz.sha256`` (31 files) from a fresh build of the grade, whose top DEF and GDS and tile GDS equal the release review's clean build. ``make grade-check-release-sums`` holds a build to it, and the ECO's logic step does not start until it passes
+     - the check passing on the grade's builds, and failing once on a copy with one changed DEF and one added hand-off file (``runs/2026-12-22-eco-single-issue.rst``)
+   * - M3
+     - side-by-side sign-off runs break the tile-before-top order: a top's ``levels`` check reads its tile's finished run
+     - low
+     - ``make signoff`` runs the six configurations one after another, tile before top, and the release run has the machine alone
+     - the release 1.4 clean run, with ``levels`` passing at each top
+   * - M4
+     - ``cfg_wdata[16]`` is the longest new wire and no spare stands on its way (partly shown): every spare is in the column, about 265 um from the west pin
+     - low
+     - the net is routed on M6 and M7 over the channel and the tiles, with the register block's spare BUFx4 as its port buffer at the far end, and its load and slew are reported
+     - the ECO's sign-off slew, capacitance and port-buffer items, and the net's figures in the ECO's run record

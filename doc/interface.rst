@@ -174,7 +174,7 @@ Address    Register         Access  Reset        Fields
 =========  ===============  ======  ===========  ===========================================
 ``0x00``   ``ID``           RO      0xD5A1040C   31:16 0xD5A1, 15:8 engines per tile, 7:0 tiles
 ``0x04``   ``TILE_ENABLE``  RW      0x00000FFF   11:0 one bit a tile, 1 enabled
-``0x08``   ``ISSUE_SHARE``  RW      0x00001111   4 bits a core, core 0 in 3:0 to core 3 in 15:12
+``0x08``   ``ISSUE_SHARE``  RW      0x00001111   4 bits a core, core 0 in 3:0 to core 3 in 15:12; 16 ``SINGLE_ISSUE``
 ``0x0C``   ``STATUS``       RO      see below    0 core domain running, 1 update pending
 ``0x10``   ``TILE_BUSY``    RO      0x00000FFF   11:0 one bit a tile, 1 while the tile holds an element
 =========  ===============  ======  ===========  ===========================================
@@ -182,6 +182,12 @@ Address    Register         Access  Reset        Fields
 ``TILE_BUSY`` exists from release 1.2, which adds it to the routed top of
 release 1.1 by a functional ECO. In release 1.1 address ``0x10`` is unmapped
 and reads as 0.
+
+``ISSUE_SHARE`` bit 16, ``SINGLE_ISSUE``, exists from release 1.4 in the 1 GHz
+grade only, which adds it to the grade's routed top of release 1.3 by a
+metal-only ECO. In releases 1.0 to 1.3, and in every release of the 900 MHz
+line, bit 16 reads 0 and ignores writes. Software finds the field by writing
+it at 1 and reading it back.
 
 Bits that the table does not name read as 0 and ignore writes.
 
@@ -199,6 +205,16 @@ Bits that the table does not name read as 0 and ignore writes.
   in turn, so each core is issued exactly once in every two cycles. Near the end of a round
   with unequal shares only one core may be left with turns, and it issues one
   element a cycle.
+
+  Bit 16, ``SINGLE_ISSUE`` (reset 0), caps the issue rate for power. While the
+  core domain uses it at 1, only the first pick of the round robin issues and
+  the second pick stays in its queue, so at most one element is issued a
+  cycle. Shares, rounds and the rotation are unchanged, and a lone pick still
+  takes the two halves of the tile array in turn, so each core keeps its share
+  of the issue turns. A sustained binary64 workload then returns at most 1.0
+  results a cycle, against 1.655 with the bit at 0. The bit is part of the
+  settings word, so it crosses to the core domain as the shares do and
+  ``STATUS`` bit 1 covers a write to it.
 
 ``STATUS``
   Bit 0 is 1 when the request ports are open: the core domain is out of reset,
@@ -227,6 +243,12 @@ within about 60 ns of the write (two round trips), when ``STATUS`` bit 1
 falls. Elements scheduled before that use the old value, so the order between a
 write and elements issued in the same interval is free. Software that must know
 a tile is idle of new work polls ``STATUS`` bit 1 after the write.
+
+A write that changes ``SINGLE_ISSUE`` in mid-traffic takes effect at the core
+edge that loads the settings copy. Elements scheduled before that edge are
+issued in the old mode, those after it in the new one, and no element is lost,
+repeated or reordered by the change. Software that must know the cap is in
+force polls ``STATUS`` bit 1 after the write.
 
 Disabling and draining a tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,6 +288,8 @@ Core-domain reset
   ports stay closed (``req<n>_ready`` at 0) until the core domain has loaded the
   current settings from the register domain, or the reset values if the
   register domain is itself in reset, and at least eight cycles have passed.
+  The core copy of ``SINGLE_ISSUE`` is 0 from the edge at which the reset takes
+  effect until the settings are loaded.
   A request in the first cycle that ``req<n>_ready`` is 1 is taken normally.
   ``TILE_BUSY`` falls to 0 for every tile once the reset has taken effect and
   crossed, within three ``cfg_clk`` cycles and one core cycle, and stays 0
@@ -273,8 +297,9 @@ Core-domain reset
 
 Register-domain reset
   The registers return to their reset values and ``cfg_ack`` stays 0. The core
-  domain keeps running with the settings it holds. Once the register domain is
-  out of reset, its reset values cross and replace them. An access in the first
+  domain keeps running with the settings it holds, ``SINGLE_ISSUE`` included.
+  Once the register domain is out of reset, its reset values cross and replace
+  them, so the issue cap ends then. An access in the first
   cycle after release is taken normally. ``TILE_BUSY`` reads 0x00000FFF
   from the edge at which the reset takes effect until the second ``cfg_clk``
   edge after release, so a read in that window shows every tile as busy rather

@@ -243,7 +243,10 @@ every scan flop is on a chain except the spare flops of the 1 GHz grade's top
 scan flop of the kit has an asynchronous reset. The spares are held for a
 later metal-only fix, which may put one on a chain or use it as a plain flop,
 so they carry the prefix ``spare_``, take their SI, SE and D from a tie cell,
-and are left off the chains. The scan check counts both kinds and fails on
+and are left off the chains. Release 1.4's ECO uses three of them as plain
+flops (``spare_regs_0_flop``, ``spare_regs_1_flop`` and
+``spare_scheduler_0_flop``, see Single issue below), which keep their names
+and their tied SI and SE, and stay off the chains. The scan check counts both kinds and fails on
 any other flop that is off the chains. Each
 tile has four chains with declared ports (``scan_en``, ``scan_in[3:0]``,
 ``scan_out[3:0]``). The top joins chain k of the twelve tiles in turn with a
@@ -540,4 +543,41 @@ spares and tie cells are dont_touch. The flops are not, so the clock tree
 builder takes them as sinks: those of the register block on ``cfg_clk``, the
 others on ``clk``. ``integration.rst`` lists them by kind and place. The
 grade's tile has no spares, which keeps its utilization at the target.
+
+Single issue (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``SINGLE_ISSUE``, bit 16 of ``ISSUE_SHARE``, to the grade's
+top, for power capping (*Vaquita-DSU interface*, section Register port). With
+the bit at 1 the scheduler issues only its first pick each cycle. The change
+is a metal-only ECO on the grade's routed top of release 1.3, which make
+rebuilds and holds to ``signoff/release_1.3_1ghz.sha256`` before the ECO
+starts from it. The RTL and bench changes are ``eco/single_issue/rtl.patch``
+and ``eco/single_issue/tb.patch``, applied over release 1.2's patches. The
+900 MHz line and the grade's tile keep release 1.2's function.
+
+The ECO uses 19 of the 422 spares and changes only connections. No cell is
+added, removed, moved or resized, and the fill stays.
+
+================================  ==================================  =====================
+Logic                             Spares                              Group
+================================  ==================================  =====================
+register bit, write and reset     SDFHx1, AO22x1, INVx2               ``spare_regs_0``
+port buffer of ``cfg_wdata[16]``  BUFx4                               ``spare_regs_0``
+read-back into ``rdata_q[16]``    AO22x1, as an OR beside the ID bit  ``spare_regs_3``
+hold register bit                 SDFHx1, AO22x1, INVx2               ``spare_regs_1``
+core copy, load and clear         SDFHx1, AO22x1, NOR2x1, INVx2       ``spare_scheduler_0``
+second pick held off, west        NAND2x1, NOR2x1, INVx2              ``spare_scheduler_2``
+second pick held off, east        NAND2x1, two NOR2x1, two INVx2      ``spare_scheduler_5``
+================================  ==================================  =====================
+
+Synthesis builds each half's issue enable as one AO32 gate, with a term for
+the first pick and one for the second. The ECO holds off the second pick's
+term at its early inputs, the ready flags and ``lone_west``, which arrive 60
+ps and more before the pick terms, so the issue paths keep their length. The
+used spare flops keep their names and stay off the scan chains: chaining them
+would rewire base cells' scan inputs and change the chain files that test
+integration holds. ``cfg_wdata[16]``, unread before, runs about 270 um from
+its west-edge pin to the register block on M6 and M7, with the group's BUFx4
+as its port buffer at the far end.
 
