@@ -69,6 +69,25 @@ vaquita_dsu_1ghz,setup_slack_ns,0.06153
 vaquita_dsu_1ghz,synth_cells,29721
 vaquita_dsu_1ghz,timed_endpoints,58952
 vaquita_dsu_1ghz,wire_length_um,799251
+vaquita_dsu_1ghz_eco,bench_b16_latency_cycles,21
+vaquita_dsu_1ghz_eco,bench_b32_latency_cycles,28
+vaquita_dsu_1ghz_eco,bench_b64_latency_cycles,42
+vaquita_dsu_1ghz_eco,bench_b64_results_per_cycle,1.655
+vaquita_dsu_1ghz_eco,bench_b64_single_issue_results_per_cycle,1
+vaquita_dsu_1ghz_eco,bench_settings_update_ns,40.1
+vaquita_dsu_1ghz_eco,cell_area_um2,7850.43
+vaquita_dsu_1ghz_eco,core_area_um2,102195
+vaquita_dsu_1ghz_eco,die_area_um2,102195
+vaquita_dsu_1ghz_eco,excepted_endpoints,180
+vaquita_dsu_1ghz_eco,exceptions,6
+vaquita_dsu_1ghz_eco,hold_slack_ns,0.007563
+vaquita_dsu_1ghz_eco,max_delays_ns,1
+vaquita_dsu_1ghz_eco,period_ns,1
+vaquita_dsu_1ghz_eco,power_mw,131.028
+vaquita_dsu_1ghz_eco,setup_slack_ns,0.060146
+vaquita_dsu_1ghz_eco,synth_cells,29715
+vaquita_dsu_1ghz_eco,timed_endpoints,58958
+vaquita_dsu_1ghz_eco,wire_length_um,799798
 vaquita_dsu_eco,bench_b16_latency_cycles,21
 vaquita_dsu_eco,bench_b32_latency_cycles,28
 vaquita_dsu_eco,bench_b64_latency_cycles,42

@@ -1,13 +1,3 @@
---- a/tb/dsu_tb_pkg.sv
-+++ b/tb/dsu_tb_pkg.sv
-@@ -21,6 +21,7 @@
-   localparam logic [31:0] ID_VALUE = 32'hD5A1040C;
-   localparam logic [31:0] TILE_ENABLE_RESET = 32'h00000FFF;
-   localparam logic [31:0] ISSUE_SHARE_RESET = 32'h00001111;
-+  localparam logic [31:0] SINGLE_ISSUE = 32'h00010000;
-   localparam logic [31:0] TILE_BUSY_RESET = 32'h00000FFF;
- 
-   // traffic profiles for the request drivers
 --- a/tb/dsu_tb.sv
 +++ b/tb/dsu_tb.sv
 @@ -542,7 +542,7 @@
@@ -360,15 +350,25 @@
      int total;
  
      total = 4 * elements;
-@@ -1750,11 +2008,124 @@
+@@ -1750,11 +2008,134 @@
      wait_idle();
      rate = real'(rate_last_count - rate_first_count) / real'(rate_last_edge - rate_first_edge);
      $display("%0d binary64 results, %0d of them in %0d cycles", total, rate_last_count - rate_first_count, rate_last_edge - rate_first_edge);
 +  endtask
 +
++  // +single_issue runs the same workload with SINGLE_ISSUE at 1, for the
++  // power-capping figure beside the full-rate one. It is no run of the list.
 +  task automatic test_workload();
 +    real rate;
 +
++    if ($test$plusargs("single_issue")) begin
++      write_setting(ADDR_ISSUE_SHARE, ISSUE_SHARE_RESET | SINGLE_ISSUE);
++      b64_rate(rate);
++      $display("FIGURE b64_single_issue_results_per_cycle %0.3f", rate);
++      if (rate > 1.0 || rate < 0.95)
++        fail($sformatf("binary64 throughput %0.3f results a cycle in single issue, not within 0.95 to 1.0", rate));
++      return;
++    end
 +    b64_rate(rate);
      $display("FIGURE b64_results_per_cycle %0.3f", rate);
      if (rate < 1.2)
@@ -485,7 +485,7 @@
    // draining a tile
  
    localparam int PHASE_STEPS = 12;
-@@ -1995,7 +2366,7 @@
+@@ -1995,7 +2376,7 @@
      void'($value$plusargs("elements=%d", elements));
      void'($value$plusargs("period_ns=%f", clk_period_ns));
      if (elements == 0)
@@ -494,7 +494,7 @@
      seed_random(seed);
      run_clocks();
      limit_ns = 200000;
-@@ -2018,6 +2389,7 @@
+@@ -2018,6 +2399,7 @@
        "latency": test_latency();
        "workload": test_workload();
        "tile_busy": test_tile_busy();
@@ -502,3 +502,13 @@
        default: fatal($sformatf("unknown test %s", test_name));
      endcase
      wait_idle();
+--- a/tb/dsu_tb_pkg.sv
++++ b/tb/dsu_tb_pkg.sv
+@@ -21,6 +21,7 @@
+   localparam logic [31:0] ID_VALUE = 32'hD5A1040C;
+   localparam logic [31:0] TILE_ENABLE_RESET = 32'h00000FFF;
+   localparam logic [31:0] ISSUE_SHARE_RESET = 32'h00001111;
++  localparam logic [31:0] SINGLE_ISSUE = 32'h00010000;
+   localparam logic [31:0] TILE_BUSY_RESET = 32'h00000FFF;
+ 
+   // traffic profiles for the request drivers
