@@ -636,6 +636,36 @@ layout of the grade's development build, and is written from its DEF by
 
 .. include:: spares.rst
 
+The grade's ECO'd top of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``SINGLE_ISSUE`` (``ISSUE_SHARE`` bit 16) to the grade's top
+by a metal-only ECO, and the ECO'd top is the grade's block from then on, in
+``build/1ghz/handoff/vaquita_dsu_single_issue/`` (``make
+grade-handoff-single-issue``), with the same files as the base's folder. Its
+cells, their places, the fill, the pins, the outline and the clock tree are
+release 1.3's, as sign-off's frozen check confirms, and its wires differ on
+M1 to M7 only. Software uses the bit to cap the issue rate
+(*Vaquita-DSU interface*, section Register port). The tiles, their views and
+every figure of the grade above hold for it, except these, from the run
+record ``runs/2026-12-22-eco-single-issue.rst``:
+
+- Setup +60.1 ps at SS and hold +7.6 ps at FF in sign-off, against +61.5 ps
+  and +8.2 ps for release 1.3, with the worst paths at the core ports as
+  before. The ECO's own paths have +50.9 ps of setup and +35.1 ps of hold in
+  the flow's timing.
+- ``cfg_wdata[16]``, unread before, is now read. Its 278 um of wire from the
+  west pin to the register block on M6 and M7 loads the port with 32.9 fF,
+  and its slew at the far end is 144 ps at SS.
+- The used spare flops ``spare_regs_0_flop``, ``spare_regs_1_flop`` and
+  ``spare_scheduler_0_flop`` hold the register bit, the hold bit and the core
+  copy. They keep their names and tied SI and SE and are on no scan chain,
+  because chaining them would change the base's scan connections and the
+  chain file. The chain file of the ECO'd top equals the base's.
+- 20 of the 422 spares are in use. The table above gives the spares used and
+  left in each group, and below by kind: 11 flops, 47 AO22, 96 inverters, 98
+  NOR2, 100 NAND2 and 50 buffers are left.
+
 Known limits and open items
 ---------------------------
 

@@ -556,7 +556,7 @@ starts from it. The RTL and bench changes are ``eco/single_issue/rtl.patch``
 and ``eco/single_issue/tb.patch``, applied over release 1.2's patches. The
 900 MHz line and the grade's tile keep release 1.2's function.
 
-The ECO uses 19 of the 422 spares and changes only connections. No cell is
+The ECO uses 20 of the 422 spares and changes only connections. No cell is
 added, removed, moved or resized, and the fill stays.
 
 ================================  ==================================  =====================
