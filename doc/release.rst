@@ -8,6 +8,74 @@ was signed off by one ``make signoff`` from a clean checkout of its commit, in
 which every level ended ``SIGNOFF PASS`` with the release bars and every own
 check passed.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``0fe7897``, signed off by run "clean sign-off 6"
+(``runs/2026-12-22-clean-signoff-1.4.rst``). It adds ``SINGLE_ISSUE``, bit 16
+of ``ISSUE_SHARE``, to the 1 GHz grade: with it at 1 the scheduler issues one
+element a cycle at most, which caps the block's rate and power (*Vaquita-DSU
+interface*, section Register port). The bit is added to the grade's routed
+top of release 1.3 by a metal-only ECO on its spare cells, and the grade's
+block from now on is the ECO'd top, in
+``build/1ghz/handoff/vaquita_dsu_single_issue/``. The grade's tile and base
+top are release 1.3's byte for byte, which make checks against
+``signoff/release_1.3_1ghz.sha256``, and the 900 MHz line is release 1.2's,
+as before.
+
+What changed, and how:
+
+- The RTL and bench changes are patches in ``eco/single_issue/``, applied
+  over release 1.2's: the register bit and its read-back, the hold register's
+  bit, the core copy, and the hold-off of the scheduler's second pick. The
+  bench tests the field, the capped rate (1.000 results a cycle), mode changes
+  in mid-traffic both ways, and each reset alone with the bit at 1.
+- The ECO (``flow/eco/spare_logic.tcl``, ``flow/eco/spare_route.tcl``, then
+  the top's finish) connects 20 spares, 3 of them flops, and routes the
+  changed nets incrementally with every cell fixed. No cell is added,
+  removed, moved or resized, and the fill stays. Wires change on M1 to M7.
+- ``signoff/vaquita_dsu_1ghz_eco.toml`` signs it off with the top's limits,
+  the grade's constraint files, a frozen table against the grade's finish
+  DEF (base layers, pins, outline, clock tree and the unchanged layers), goals
+  of no cell added, removed, moved or resized, and the single-issue rate
+  between 0.95 and 1.0.
+- The project's equivalence of the ECO'd top pairs the three spare flops with
+  their RTL registers by ``eco/single_issue/spare_registers.txt``.
+- ``make signoff`` runs six configurations, and CI adds the new
+  configuration's function checks with mutants and coverage, and the grade
+  tile's equivalence and floorplan check.
+
+Figures of the grade's ECO'd top against release 1.3's grade top, each from
+its clean run. The tile's figures are unchanged.
+
+=============================================  ==============  ==============  ==============
+Figure                                         Limit or goal   Release 1.3     Release 1.4
+=============================================  ==============  ==============  ==============
+cells added, removed, moved, resized           0 each                          0, 0, 0, 0
+nets rerouted                                                                  45
+top setup at SS, hold at FF                    no violation    +61.5, +8.2     +60.1, +7.6
+flat timing setup at SS, hold at FF            no violation    +38.1, +9.3     +38.1, +9.3
+binary64 results a cycle, bit at 0             1.6             1.655           1.655
+binary64 results a cycle, bit at 1             0.95 to 1.0                     1.000
+workload power at TT, block                                    131.02 mW       131.03 mW
+same workload with the bit at 1                                                127.00 mW
+static IR drop, top (VDD, VSS)                 2.0%            1.37%, 1.89%    1.37%, 1.89%
+static IR drop, tile plus top (VDD, VSS)       3% a rail       1.76%, 2.22%    1.76%, 2.22%
+SLVT share of the top's cells                  32%             4.5%            4.5%
+spare cells left                                               422             402
+=============================================  ==============  ==============  ==============
+
+Known limits added by this release:
+
+- The capped power figure counts the tiles at their fixed 6.1 mW each, from
+  the grade tile's own sign-off, so it shows only the top's own saving
+  (19.6 to 15.6 mW). The tiles' power at the capped rate is not measured.
+- A write to the bit during a core-domain reset can leave the request ports
+  to reopen in the old mode for about 15 cycles, as for the shares and tile
+  enables. The new mode is in use once ``STATUS`` bit 1 falls.
+- The three used spare flops are on no scan chain, so the ECO's register
+  bits are not scan-tested.
+
 Release 1.3
 -----------
 

@@ -172,7 +172,7 @@ cells added, removed, moved, resized        (base)           0, 0, 0, 0
 nets rerouted                               (base)           45
 binary64 results a cycle, bit at 0          1.655            1.655
 binary64 results a cycle, bit at 1          (no field)       1.000
-workload power at TT                        131.03 mW        131.03 mW
+workload power at TT                        131.02 mW        131.03 mW
 IR drop at the top (VSS)                    1.89%            1.89%
 ==========================================  ===============  ===============
 

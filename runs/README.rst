@@ -829,6 +829,42 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, confined to six cores at low priority beside clean sign-off 5: 17 passed, 0 failed, in 59 min 23 s
+   * - ECO single issue
+     - 2026-12-22
+     - d43f8b0
+     - 1 GHz top, ECO
+     - sign-off
+     - +60.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 7,850.4 um2, no cell added, removed, moved or resized
+     - SINGLE_ISSUE on 20 spares, metal only; two logic attempts failed equivalence and three timing attempts went from +25.2 to +47.6 ps in the flow; SIGNOFF PASS, 30 checks, recorded (``2026-12-22-eco-single-issue.rst``)
+   * - CI, release 1.4
+     - 2026-12-22
+     - d43f8b0
+     - tile and top, both lines
+     - gpl (tiles), synthesis (tops)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME on an idle machine: 20 passed, 0 failed, in 24 min 52 s; the new configuration's mutants step starts last and ends the run
+   * - clean sign-off 6
+     - 2026-12-22
+     - 0fe7897
+     - both lines, six configurations
+     - sign-off
+     - +80.9 (tile), +113.5 (top), +113.6 (ECO), +38.1 (1 GHz tile), +61.5 (1 GHz top), +60.1 (1 GHz ECO)
+     - 0
+     - +9.2, +11.7, +11.7, +9.3, +8.2, +7.6
+     - 0
+     - 0
+     - 7,850.4 um2 1 GHz ECO'd top
+     - ``make signoff`` from a fresh clone in 138 minutes on an idle machine: all six configurations SIGNOFF PASS with the release bars, the lock and record checks passing in each, every own check passes, nothing pending; both lines' files equal their releases' sums; signs release 1.4 off (``2026-12-22-clean-signoff-1.4.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
@@ -837,4 +873,6 @@ from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from the ECO'd
 top of "clean sign-off 4". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
 "ECO record", with the cells that the ECO added highlighted, and
 ``doc/images/vaquita_dsu_1ghz_routed.png`` the 1 GHz grade's top of "1 GHz
-top 6", which "1 GHz record" signed off.
+top 6", which "1 GHz record" signed off. ``doc/images/vaquita_dsu_1ghz_eco_nets.png``
+shows the grade's ECO'd top of "ECO single issue" with the ECO's nets and
+spares highlighted.

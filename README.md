@@ -16,6 +16,62 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
+## Release 1.4: single issue on the 1 GHz grade
+
+Release 1.4 is commit `0fe7897`. It adds `SINGLE_ISSUE`, bit 16 of
+`ISSUE_SHARE`, to the 1 GHz grade: at 1 the scheduler issues one element a
+cycle at most, which caps the block's rate and power
+([doc/interface.rst](doc/interface.rst)). The bit is added to the grade's
+routed top of release 1.3 by a metal-only ECO on its spare cells: the RTL
+and bench changes are patches in `eco/single_issue/`, and the ECO is a
+scripted stage on the rebuilt 1.3 database (`flow/eco/spare_*.tcl`), which
+make first holds to `signoff/release_1.3_1ghz.sha256`. It connects 20 spares
+and routes the changed nets, with no cell added, removed, moved or resized
+([runs/2026-12-22-eco-single-issue.rst](runs/2026-12-22-eco-single-issue.rst),
+picture [doc/images/vaquita_dsu_1ghz_eco_nets.png](doc/images/vaquita_dsu_1ghz_eco_nets.png)).
+The grade's block is now the ECO'd top, in
+`build/1ghz/handoff/vaquita_dsu_single_issue/` (`make
+grade-handoff-single-issue`), signed off by `signoff/vaquita_dsu_1ghz_eco.toml`.
+The 900 MHz line is release 1.2's and the grade's tile and base top release
+1.3's, byte for byte.
+
+**All six configurations are signed off from a clean build.** One `make
+signoff` from a fresh clone of `0fe7897`, with the locked copy in place,
+`build/` linked to an empty folder and the machine to itself, found the 900
+MHz line's 45 files equal to release 1.2's and the grade's 31 equal to
+release 1.3's, and ended `SIGNOFF PASS` at all six configurations (the tile,
+the base top and the ECO'd top of the 900 MHz line; the grade's tile, top
+and ECO'd top) with the release bars, the lock and record checks passing in
+each. Every own check passed, and [signoff/pending](signoff/pending) is
+empty. The run took 138 minutes (run "clean sign-off 6",
+[runs/2026-12-22-clean-signoff-1.4.rst](runs/2026-12-22-clean-signoff-1.4.rst)),
+and its grade ECO'd top was byte-identical to the development build's. The
+commits after `0fe7897` change only documents and run records. CI
+(`.ci/run`, 20 steps) passed on an idle machine from a fresh clone of
+`d43f8b0` in 24 min 52 s. The figures below come from the clean run, the
+capped power from the development run "ECO single issue".
+
+| Target | Limit or goal | 1 GHz grade top, release 1.3 | 1 GHz grade ECO'd top, release 1.4 |
+|---|---|---|---|
+| core clock, every corner and mode | 1.000 ns | +61.5 ps setup (SS), +8.2 ps hold (FF) | +60.1 ps setup (SS), +7.6 ps hold (FF) |
+| flat timing across the hierarchy | no negative slack | +38.1 ps setup (SS), +9.3 ps hold (FF) | +38.1 ps setup (SS), +9.3 ps hold (FF) |
+| cells added, removed, moved, resized by the ECO | 0 each | | 0, 0, 0, 0 (45 nets rerouted) |
+| sustained binary64 results a cycle, bit at 0 | 1.6 | 1.655 | 1.655 |
+| binary64 results a cycle, bit at 1 | 0.95 to 1.0 | (no field) | 1.000 |
+| binary64 latency, no contention | 44 cycles | 42 cycles | 42 cycles |
+| static IR drop, top and both levels | 2.0%, 3% | VSS 1.89%, 2.22% | VSS 1.89%, 2.22% |
+| SLVT share of the top's cells | 32% | 4.5% | 4.5% |
+| workload power at TT, block | | 131.0 mW | 131.0 mW; 127.0 mW with the bit at 1 |
+| spare cells left | | 422 | 402 (11 flops) |
+
+The capped power counts each tile at its fixed 6.1 mW from the tile's own
+sign-off, so it shows only the top's own saving (19.6 to 15.6 mW); the tiles'
+power at the capped rate is not measured. The three spare flops that the ECO
+uses stay off the scan chains. `cfg_wdata[16]`, newly read, runs 278 um on M6
+and M7 to the register block, with a spare BUFx4 as its port buffer at the
+far end (32.9 fF, 144 ps slew at SS). The limits of release 1.3 below still
+hold.
+
 ## Release 1.3: the 1 GHz grade
 
 Release 1.3 is commit `41b63c7`. It adds a second speed grade: release 1.2's
