@@ -27,6 +27,7 @@ ROOT := $(CURDIR)
 OUT := $(ROOT)/$(BUILD)
 
 include tools/tools.mk
+include eco/sources.mk
 
 # the 1 GHz grade, under $(BUILD)/1ghz
 grade-%: FORCE
@@ -70,19 +71,18 @@ $(OUT)/$(1)/synth/$(1).v: $(OUT)/$(1)/synth/inputs.sha
 $(2): $(OUT)/$(1)/synth/$(1).v
 endef
 
-# The grade is release 1.2's function: the RTL with eco/rtl.patch applied, in
-# the copy that eco/eco.mk makes. The patch leaves the tile's modules as they
-# are.
+# The tile is as released: from rtl/ in the 900 MHz line, and in the grade
+# from release 1.2's copy, whose patch leaves the tile's modules as they are.
+# The top of each line is built from its own patched copy (eco/sources.mk).
 ifneq ($(GRADE),)
-TILE_SYNTH_RTL = $(patsubst rtl/%,$(OUT)/$(TOP)/eco_src/rtl/%,$(TILE_RTL))
-TOP_SYNTH_RTL = $(patsubst rtl/%,$(OUT)/$(TOP)/eco_src/rtl/%,$(TOP_RTL))
-TOP_SYNTH_FILE = $(OUT)/$(TOP)/eco_src/rtl/$(TOP).sv
-$(OUT)/$(TILE)/synth/inputs.sha $(OUT)/$(TOP)/synth/inputs.sha: $(OUT)/$(TOP)/eco_src/applied
+TILE_SYNTH_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
+$(OUT)/$(TILE)/synth/inputs.sha: $(ECO_SRC)/applied
 else
 TILE_SYNTH_RTL = $(TILE_RTL)
-TOP_SYNTH_RTL = $(TOP_RTL)
-TOP_SYNTH_FILE = rtl/$(TOP).sv
 endif
+TOP_SYNTH_RTL = $(patsubst rtl/%,$(TOP_SRC)/rtl/%,$(TOP_RTL))
+TOP_SYNTH_FILE = $(TOP_SRC)/rtl/$(TOP).sv
+$(OUT)/$(TOP)/synth/inputs.sha: $(TOP_SRC)/applied
 
 $(eval $(call synth_rules,$(TILE),synth-tile,$(TILE_SYNTH_RTL),,,,$(if $(ENGINES),ENGINES=$(ENGINES))))
 $(eval $(call synth_rules,$(TOP),synth-top,$(TOP_SYNTH_RTL),$(TILE),$(SRAM_LIB),$(SRAM_LEF),,$(TOP_SYNTH_FILE)))
@@ -352,97 +352,67 @@ handoff-top: $(TOP_VIEWS) $(OUT)/$(TOP)/finish/$(TOP).odb $(TOP_MODE_SDCS)
 -include model/model.mk tb/tb.mk
 -include tools/equiv.mk scripts/checks.mk
 -include scripts/own.mk
--include eco/eco.mk
 -include scripts/grade.mk
--include eco/single_issue.mk
 
-# The 900 MHz line's outputs as release 1.2 built them: the tile's views, DEF
-# and GDS, the base top's and the ECO'd top's finish DEF and GDS, and every
-# hand-off file. `make release-sums` wrote the list from release 1.2's clean
-# build, and check-release-sums holds a build of the line to it, hand-off
-# folders that hold other files included.
-RELEASE_VERSION := 1.2
-RELEASE_LINE := 900 MHz line
-RELEASE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
-  $(addprefix $(TILE)/finish/$(TILE),.def .gds) $(addprefix $(TOP)/finish/$(TOP),.def .gds) \
-  $(addprefix $(TOP)/eco_finish/$(TOP),.def .gds)
-RELEASE_HANDOFFS := handoff/$(TILE) handoff/$(TOP) handoff/$(TOP)_eco
-
-# The grade's outputs as release 1.3 built them, the base of its metal-only
-# ECO: make grade-release-sums and make grade-check-release-sums.
-ifneq ($(GRADE),)
-RELEASE_VERSION := 1.3
-RELEASE_LINE := 1 GHz grade
-RELEASE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
-  $(addprefix $(TILE)/finish/$(TILE),.def .gds) $(addprefix $(TOP)/finish/$(TOP),.def .gds)
-RELEASE_HANDOFFS := handoff/$(TILE) handoff/$(TOP)
-endif
+# The tile of each line is the released one: its views, DEF, GDS and
+# hand-off files must equal those of release 1.2's build in the 900 MHz line,
+# and of release 1.3's in the grade. The sums files were written from those
+# builds and list their tops too, which are not compared, since each line's
+# top is now built again from its patched copy.
+RELEASE_VERSION := $(if $(GRADE),1.3,1.2)
+RELEASE_LINE := $(if $(GRADE),1 GHz grade,900 MHz line)
 RELEASE_SUMS := signoff/release_$(RELEASE_VERSION)$(GRADE_TAG).sha256
-
-release-sums:
-	@cd $(BUILD) && { \
-	  echo "# SHA-256 of the $(RELEASE_LINE)'s outputs in a build of release $(RELEASE_VERSION),"; \
-	  echo "# written by make $(if $(GRADE),grade-)release-sums from the build folder"; \
-	  sha256sum $(RELEASE_LAYOUTS) $$(find $(RELEASE_HANDOFFS) -type f | LC_ALL=C sort); \
-	} > $(ROOT)/$(RELEASE_SUMS).part
-	@mv $(RELEASE_SUMS).part $(RELEASE_SUMS)
-	@echo "wrote $(RELEASE_SUMS): $$(grep -vc '^#' $(RELEASE_SUMS)) files"
+RELEASE_TILE_LAYOUTS := $(addprefix $(TILE)/abstract/$(TILE),.lef _ss.lib _tt.lib _ff.lib) \
+  $(addprefix $(TILE)/finish/$(TILE),.def .gds)
 
 check-release-sums:
-	@cd $(BUILD) && grep -v '^#' $(ROOT)/$(RELEASE_SUMS) | sed 's/^[0-9a-f]*  //' | LC_ALL=C sort > release_listed.txt \
-	  && { printf '%s\n' $(RELEASE_LAYOUTS); find $(RELEASE_HANDOFFS) -type f 2>/dev/null; } | LC_ALL=C sort \
+	@cd $(BUILD) && grep -E '^[0-9a-f]{64}  ($(TILE)|handoff/$(TILE))/' $(ROOT)/$(RELEASE_SUMS) > release_tile.sha256 \
+	  && sed 's/^[0-9a-f]*  //' release_tile.sha256 | LC_ALL=C sort > release_listed.txt \
+	  && { printf '%s\n' $(RELEASE_TILE_LAYOUTS); find handoff/$(TILE) -type f 2>/dev/null; } | LC_ALL=C sort \
 	    > release_found.txt; \
 	  extra=$$(LC_ALL=C comm -13 release_listed.txt release_found.txt); \
-	  changed=$$(sha256sum -c --strict --quiet $(ROOT)/$(RELEASE_SUMS) 2>&1); status=$$?; \
+	  changed=$$(sha256sum -c --strict --quiet release_tile.sha256 2>&1); status=$$?; \
+	  [ -s release_listed.txt ] || { echo "$(RELEASE_SUMS) lists no file of $(TILE)"; status=1; }; \
 	  [ -z "$$extra" ] || echo "$$extra" | sed 's|^|not in $(RELEASE_SUMS): |'; \
 	  [ -z "$$changed" ] || echo "$$changed"; \
 	  if [ $$status -eq 0 ] && [ -z "$$extra" ]; then \
-	    echo "$(RELEASE_LINE) PASS, $$(wc -l < release_listed.txt) files equal to $(RELEASE_SUMS)"; \
+	    echo "$(RELEASE_LINE) tile PASS, $$(wc -l < release_listed.txt) files equal to $(RELEASE_SUMS)"; \
 	  else \
-	    echo "$(RELEASE_LINE) FAIL, the build differs from $(RELEASE_SUMS)"; exit 1; \
+	    echo "$(RELEASE_LINE) tile FAIL, the build differs from $(RELEASE_SUMS)"; exit 1; \
 	  fi
-.PHONY: release-sums check-release-sums
+.PHONY: check-release-sums
 
-# Sign-off of every level from a clean checkout: the 900 MHz line (the tile,
-# the base top of release 1.1 and the ECO'd top of release 1.2) and the 1 GHz
-# grade (its tile, its top and the ECO'd top of release 1.4) to GDS and their
-# hand-off views, the checks that the 900 MHz line is release 1.2's and the
-# grade release 1.3's to the byte, the whole sign-off run of each of the six
-# configurations in turn, tile before top, the project's own checks on the
-# finished layouts, and the count of the cells that the top's stages added.
-# Every step runs even when an earlier one fails, and the target fails if any
-# did. The runs apply the release bars, so an open item fails them instead of
-# leaving them open.
+# Sign-off of every level from a clean checkout: the 900 MHz line and the
+# 1 GHz grade, each a tile and a top, to GDS and their hand-off views, the
+# checks that each line's tile is its release's to the byte, the whole
+# sign-off run of each of the four configurations in turn, tile before top,
+# the project's own checks on the finished layouts, and the count of the
+# cells that the top's stages added. Every step runs even when an earlier one
+# fails, and the target fails if any did. The runs apply the release bars, so
+# an open item fails them instead of leaving them open.
 SIGNOFF_CORES ?= 4
 SIGNOFF_RELEASE ?= --release
 GRADE_OUT := $(BUILD)/1ghz
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory handoff-tile handoff-top handoff-eco || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory handoff-tile handoff-top || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory check-release-sums || failed="$$failed release-sums"; \
 	$(MAKE) --no-print-directory grade-handoff-tile grade-handoff-top || failed="$$failed layout-1ghz"; \
 	$(MAKE) --no-print-directory grade-check-release-sums || failed="$$failed release-sums-1ghz"; \
-	$(MAKE) --no-print-directory grade-handoff-single-issue || failed="$$failed layout-1ghz-eco"; \
 	$(MAKE) --no-print-directory check-tile-ir-sources || failed="$$failed tile-ir-sources"; \
 	$(MAKE) --no-print-directory check-top-ir-sources || failed="$$failed top-ir-sources"; \
 	$(MAKE) --no-print-directory grade-check-tile-ir-sources || failed="$$failed tile-ir-sources-1ghz"; \
 	$(MAKE) --no-print-directory grade-check-top-ir-sources || failed="$$failed top-ir-sources-1ghz"; \
 	signoff run signoff/$(TILE).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TILE) || failed="$$failed $(TILE)"; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
-	  || failed="$$failed $(TOP)_eco"; \
 	signoff run signoff/$(TILE)_1ghz.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(GRADE_OUT)/signoff/$(TILE)_1ghz \
 	  || failed="$$failed $(TILE)_1ghz"; \
 	signoff run signoff/$(TOP)_1ghz.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) --out $(GRADE_OUT)/signoff/$(TOP)_1ghz \
 	  || failed="$$failed $(TOP)_1ghz"; \
-	signoff run signoff/$(TOP)_1ghz_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_CORES) \
-	  --out $(GRADE_OUT)/signoff/$(TOP)_1ghz_eco || failed="$$failed $(TOP)_1ghz_eco"; \
-	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final \
+	$(MAKE) --no-print-directory own-checks check-floorplan-tile-final check-floorplan-top-final equiv-top-final \
 	  TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory grade-own-checks-1ghz || failed="$$failed own-checks-1ghz"; \
-	$(MAKE) --no-print-directory grade-single-issue-own-checks || failed="$$failed own-checks-1ghz-eco"; \
 	$(MAKE) --no-print-directory count-top-buffers || failed="$$failed count-top-buffers"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"

@@ -29,22 +29,22 @@
     "top": "dsu_tb",
     "instance": "dut.u_tile_0",
     "files": [
-      "rtl/dsu_credits.sv",
-      "rtl/dsu_regs.sv",
-      "rtl/dsu_reorder.sv",
-      "rtl/dsu_req_queue.sv",
-      "rtl/dsu_reset_sync.sv",
-      "rtl/dsu_return_arb.sv",
-      "rtl/dsu_scheduler.sv",
-      "rtl/dsu_settings_cdc.sv",
-      "rtl/dsu_sram_128x64.sv",
-      "rtl/dsu_sync.sv",
-      "rtl/dsu_tile_pick.sv",
-      "rtl/vaquita_dsu.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_credits.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_regs.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_reorder.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_req_queue.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_reset_sync.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_return_arb.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_scheduler.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_settings_cdc.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_sram_128x64.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_sync.sv",
+      "build/vaquita_dsu/top_src/rtl/dsu_tile_pick.sv",
+      "build/vaquita_dsu/top_src/rtl/vaquita_dsu.sv",
       "model/dsu_ref_pkg.sv",
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/dsu_tb_pkg.sv",
-      "tb/dsu_tb.sv"
+      "build/vaquita_dsu/top_src/tb/models/fakeregfile_128x64.sv",
+      "build/vaquita_dsu/top_src/tb/dsu_tb_pkg.sv",
+      "build/vaquita_dsu/top_src/tb/dsu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -60,7 +60,10 @@
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=6",
       "+test=latency +seed=7",
-      "+test=workload +seed=8"
+      "+test=workload +seed=8",
+      "+test=tile_busy +seed=9",
+      "+test=tile_choice +seed=12",
+      "+test=reset_settings +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

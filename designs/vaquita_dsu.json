@@ -1,28 +1,28 @@
 {
   "top": "vaquita_dsu",
   "files": [
-    "rtl/dsu_pkg.sv",
-    "rtl/dsu_tile_pkg.sv",
-    "rtl/dsu_clock_gate.sv",
-    "rtl/dsu_credits.sv",
-    "rtl/dsu_digit_select.sv",
-    "rtl/dsu_engine.sv",
-    "rtl/dsu_opfile.sv",
-    "rtl/dsu_prenorm.sv",
-    "rtl/dsu_regs.sv",
-    "rtl/dsu_reorder.sv",
-    "rtl/dsu_req_queue.sv",
-    "rtl/dsu_reset_sync.sv",
-    "rtl/dsu_return_arb.sv",
-    "rtl/dsu_rounder.sv",
-    "rtl/dsu_scheduler.sv",
-    "rtl/dsu_settings_cdc.sv",
-    "rtl/dsu_sram_128x64.sv",
-    "rtl/dsu_sync.sv",
-    "rtl/dsu_tile.sv",
-    "rtl/dsu_tile_ctrl.sv",
-    "rtl/dsu_tile_pick.sv",
-    "rtl/vaquita_dsu.sv"
+    "build/vaquita_dsu/top_src/rtl/dsu_pkg.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile_pkg.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_clock_gate.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_credits.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_digit_select.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_engine.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_opfile.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_prenorm.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_regs.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_reorder.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_req_queue.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_reset_sync.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_return_arb.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_rounder.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_scheduler.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_settings_cdc.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_sram_128x64.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_sync.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile_ctrl.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile_pick.sv",
+    "build/vaquita_dsu/top_src/rtl/vaquita_dsu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,10 +52,10 @@
   "bench": {
     "top": "dsu_tb",
     "files": [
-      "model/dsu_ref_pkg.sv",
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/dsu_tb_pkg.sv",
-      "tb/dsu_tb.sv"
+      "build/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
+      "build/vaquita_dsu/top_src/tb/models/fakeregfile_128x64.sv",
+      "build/vaquita_dsu/top_src/tb/dsu_tb_pkg.sv",
+      "build/vaquita_dsu/top_src/tb/dsu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -71,12 +71,15 @@
       "+test=core_reset +seed=5",
       "+test=cfg_reset +seed=6",
       "+test=latency +seed=7",
-      "+test=workload +seed=8"
+      "+test=workload +seed=8",
+      "+test=tile_busy +seed=9",
+      "+test=tile_choice +seed=12",
+      "+test=reset_settings +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/dsu_ref_pkg.sv",
+  "model": "build/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "dsu_tile"

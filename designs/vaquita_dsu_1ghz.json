@@ -1,28 +1,28 @@
 {
   "top": "vaquita_dsu",
   "files": [
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_pkg.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile_pkg.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_clock_gate.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_credits.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_digit_select.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_engine.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_opfile.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_prenorm.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_regs.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_reorder.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_req_queue.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_reset_sync.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_return_arb.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_rounder.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_scheduler.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_settings_cdc.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_sram_128x64.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_sync.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile_ctrl.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile_pick.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/vaquita_dsu.sv"
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_pkg.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile_pkg.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_clock_gate.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_credits.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_digit_select.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_engine.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_opfile.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_prenorm.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_regs.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_reorder.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_req_queue.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_reset_sync.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_return_arb.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_rounder.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_scheduler.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_settings_cdc.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_sram_128x64.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_sync.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile_ctrl.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile_pick.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/vaquita_dsu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,10 +52,10 @@
   "bench": {
     "top": "dsu_tb",
     "files": [
-      "build/1ghz/vaquita_dsu/eco_src/model/dsu_ref_pkg.sv",
-      "build/1ghz/vaquita_dsu/eco_src/tb/models/fakeregfile_128x64.sv",
-      "build/1ghz/vaquita_dsu/eco_src/tb/dsu_tb_pkg.sv",
-      "build/1ghz/vaquita_dsu/eco_src/tb/dsu_tb.sv"
+      "build/1ghz/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
+      "build/1ghz/vaquita_dsu/top_src/tb/models/fakeregfile_128x64.sv",
+      "build/1ghz/vaquita_dsu/top_src/tb/dsu_tb_pkg.sv",
+      "build/1ghz/vaquita_dsu/top_src/tb/dsu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,12 +73,15 @@
       "+test=latency +seed=7",
       "+test=workload +seed=8",
       "+test=tile_busy +seed=9",
-      "+test=tile_busy +seed=10"
+      "+test=tile_busy +seed=10",
+      "+test=single_issue +seed=11",
+      "+test=tile_choice +seed=12",
+      "+test=reset_settings +seed=13"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/1ghz/vaquita_dsu/eco_src/model/dsu_ref_pkg.sv",
+  "model": "build/1ghz/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "dsu_tile"

@@ -6,10 +6,9 @@
 GRADE_OWN_CHECKS ?= check-slvt-tile check-slvt-top check-opfile-area check-opfile-exceptions \
   check-scan-tile check-scan-top check-reset-x check-reset-x-netlist check-ir-total check-flat-timing \
   check-floorplan-tile-final check-floorplan-top-final equiv-tile-final equiv-top-final
-GRADE_OWN_VARIABLES = TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish \
-  RESET_X_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(patsubst tb/%,$(ECO_SRC)/tb/%,$(RESET_X_RTL)))"
+GRADE_OWN_VARIABLES = TILE_CHECK_STAGE=finish TOP_CHECK_STAGE=finish
 
-own-checks-1ghz: $(ECO_SRC)/applied
+own-checks-1ghz: $(TOP_SRC)/applied
 	@test -n "$(GRADE)" || { echo "own-checks-1ghz: run it as make grade-own-checks-1ghz"; exit 1; }
 	@failed=""; \
 	for check in $(GRADE_OWN_CHECKS); do \
@@ -19,18 +18,11 @@ own-checks-1ghz: $(ECO_SRC)/applied
 	echo "own checks of the 1 GHz grade passed"
 .PHONY: own-checks-1ghz
 
-# At 1.000 ns a cfg_clk edge drifts only 6 ps a cycle against clk, so one
-# drain sweep can leave a phase step without a hit (seed 9 leaves step 8).
-# The grade runs a second sweep, so that together they reach every step.
-ifneq ($(GRADE),)
-ECO_TB_RUNS += "+test=tile_busy +seed=10"
-endif
-
-# Table of the grade top's spare groups for doc/spares.rst, with the spares
-# that release 1.4's ECO uses, from the ECO'd top's finish DEF
-spare-table: $(OUT)/$(TOP)/single_issue_finish/$(TOP).odb scripts/spare_table.py
+# Table of the grade top's spare groups for doc/spares.rst, from its finish
+# DEF
+spare-table: $(OUT)/$(TOP)/finish/$(TOP).odb scripts/spare_table.py
 	@test -n "$(GRADE)" || { echo "spare-table: run it as make grade-spare-table"; exit 1; }
-	@python3 scripts/spare_table.py $(BUILD)/$(TOP)/single_issue_finish/$(TOP).def spare_ > doc/spares.rst.part
+	@python3 scripts/spare_table.py $(BUILD)/$(TOP)/finish/$(TOP).def spare_ > doc/spares.rst.part
 	@mv doc/spares.rst.part doc/spares.rst
 	@echo "wrote doc/spares.rst"
 .PHONY: spare-table

@@ -111,13 +111,14 @@ check-scan-top: $(CELL_MODELS) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST)
 	  status=$$?; $(call scan_show,$(OWN_DIR)/$(TOP)/scan_shift.log,$$status); \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(OWN_DIR)/$(TOP)/scan_shift.log
 
-# Reset from an all-unknown start, on the RTL and on the netlists
-RESET_X_RTL = rtl/dsu_pkg.sv $(filter-out rtl/dsu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
-  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv))
+# Reset from an all-unknown start, on the top's patched RTL and on the
+# netlists
+RESET_X_RTL = $(addprefix $(TOP_SRC)/,rtl/dsu_pkg.sv $(filter-out rtl/dsu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv)))
 RESET_X_TILE_NETLIST ?= $(TILE_STAGE_NETLIST)
 RESET_X_TOP_NETLIST ?= $(TOP_STAGE_NETLIST)
 
-check-reset-x:
+check-reset-x: $(TOP_SRC)/applied
 	@test -n "$(RESET_X_SIM)" || { echo "check-reset-x: no simulator command (tools/own.mk)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/$(TOP)
 	@$(RESET_X_SIM) $(RESET_X_RTL) tests/reset_x_tb.sv > $(OWN_DIR)/$(TOP)/reset_x_rtl.log 2>&1; \

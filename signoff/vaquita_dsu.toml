@@ -60,6 +60,11 @@ from = ["u_reg_reset_sync.rst_n_out"]
 reason = "the register domain's reset state, which tells the core side to load the reset settings"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["tile_busy"]
+reason = "each tile's busy bit, read in TILE_BUSY; the bits are independent levels"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_settings_cdc.hold"]
 reason = "settings word, held still while the request is up; the core copy loads only on the synchronized request"

@@ -6,6 +6,9 @@ patience = 3
 # takes its RTL ports alone, with -D tile=ports.
 [vars]
 tile = "views"
+# the run whose activity gives power: the full-rate workload, or with
+# -D workload=... the single-issue one, for the power-capping figure
+workload = "test=workload,seed=8"
 
 [files]
 synth = "build/1ghz/vaquita_dsu/synth/vaquita_dsu.v"
@@ -25,12 +28,12 @@ sdc = ["constraints/vaquita_dsu_1ghz.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# No register holds more than 16 bits, so the upper half of a write word is
-# ignored, as the register map states.
+# Only SINGLE_ISSUE reads the upper half of a write word, so bits 31 to 17
+# are ignored, as the register map states.
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no register is wider than 16 bits; the upper half of cfg_wdata is ignored by the register map"
+names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register holds a bit above 16; cfg_wdata[31:17] are ignored by the register map"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -66,15 +69,25 @@ reason = "each tile's busy bit, read in TILE_BUSY; the bits are independent leve
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_settings_cdc.hold"]
-reason = "settings word, held still while the request is up; the core copy loads only on the synchronized request"
+from = ["u_settings_cdc.hold", "u_settings_cdc.hold_single_issue"]
+reason = "settings word and its SINGLE_ISSUE bit, held still while the request is up; the core copies load only on the synchronized request"
 
 # the grade's own goal
 [[goal]]
 figure = "period_ns"
 max = 1.0
 
+# single issue: one element a cycle at most, and close to it under load
+[[goal]]
+figure = "bench_b64_single_issue_results_per_cycle"
+max = 1.0
+
+[[goal]]
+figure = "bench_b64_single_issue_results_per_cycle"
+min = 0.95
+
 [power]
+workload = "$workload"
 # The grade's tile reads 6.04 mW at TT in its own sign-off, rounded up here.
 # Without it the analysis counts the tiles as drawing nothing whenever the
 # tile's report is not at hand.
