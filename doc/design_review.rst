@@ -180,3 +180,32 @@ logic. Four findings were taken into the plan, two of them partly shown.
      - low
      - the net is routed on M6 and M7 over the channel and the tiles, with the register block's spare BUFx4 as its port buffer at the far end, and its load and slew are reported
      - the ECO's sign-off slew, capacitance and port-buffer items, and the net's figures in the ECO's run record
+
+Release 1.5 mends three faults of the top's RTL in both lines, each shown by
+a failing case in the testbench, and builds both tops again from the mended
+RTL. The tile does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - core 2 alone sends 60 requests, one a cycle, the even ones binary64 divides of normal operands and the odd ones binary64 0/x. From about the 25th divide every element took 59 cycles against the limit of 44, because the first class of the tile choice asked for six free entries, and a tile with three elements and an idle engine ranked with tiles whose engines were all busy
+     - medium
+     - ``dsu_tile_pick`` puts first a tile with at least ``TILE_ENTRIES - TILE_ENGINES + 1`` free entries (five at four engines), which holds fewer elements than it has engines
+     - bench ``+test=tile_choice``: the same stream, held to the 44-cycle limit
+   * - F2
+     - ``cfg_rst_n`` released, ``TILE_ENABLE`` = 0x002 written, and ``rst_n`` released 20 ``cfg_clk`` cycles later with every core offering requests. The core side took the settings transfer that was loaded before the write and opened its ports with every tile enabled, so ``TILE_BUSY`` read 0x27F to 0x6FF for about 15 cycles after the ports opened
+     - high
+     - after its own reset the core side of ``dsu_settings_cdc`` acknowledges the first transfer without taking it and takes the next, which the register side loads after that acknowledge. The ports open once it is taken. The reset values still load directly when the register domain is in reset
+     - bench ``+test=reset_settings``: the case above, a write during an ``rst_n`` pulse in mid-traffic, and in the grade ``SINGLE_ISSUE`` written during the reset
+   * - F3
+     - cores 0 to 2 at reset shares, each at one request a cycle. In every other cycle one core was left alone in the round with its last turn, the second issue port stayed idle, and the block returned 1.500 binary64 results a cycle against the 1.6 required
+     - medium
+     - when the first pick of ``dsu_scheduler`` takes the round's last turn, the second pick opens the next round among the other waiting cores. The turns of every core reload from ``ISSUE_SHARE`` in that cycle, and the second pick's issue counts against the new round
+     - bench ``+test=workload``, which runs cores 0 to 2 as well as all four cores and reports the smaller rate

@@ -248,12 +248,13 @@ Resets
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the register domain. Both
 are active low and may be driven asynchronously. Each passes through a
 two-stage synchronizer of plain flops, in assertion and in release, and takes
-effect at the second rising edge of its clock after the pin changes. Each
-must be held low for at least three cycles of its clock. The handshake
-outputs of a domain are 0 from that edge on and while the domain is in reset,
-so no port takes a transfer while the logic behind it is in reset. The
-interface document gives the rules in full (*Vaquita-DSU interface*, section
-Resets). In short:
+effect at the second rising edge of its clock after the pin changes. The
+handshake outputs of a domain are 0 from the edge at which its reset takes
+effect and while the domain is in reset, so no port takes a transfer while
+the logic behind it is in reset. Each reset must be held low for at least
+three cycles of its clock, and must stay high for at least three cycles after
+the edge at which its release takes effect. The interface document gives
+the rules in full (*Vaquita-DSU interface*, section Resets). In short:
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +268,11 @@ Resets). In short:
        queues, including those taken in the two cycles before it took effect.
        ``req<n>_ready`` and ``res<n>_valid`` are 0. The register domain keeps
        running, and the core domain's copy of the settings is reset.
-     - ``req<n>_ready`` rises once the core domain has loaded the current
-       settings (or the reset values, if ``cfg_rst_n`` is also low) and at
-       least eight cycles have passed. A request in the first cycle that
-       ``req<n>_ready`` is 1 is taken normally. ``STATUS`` bit 0 shows when
-       the ports are open.
+     - ``req<n>_ready`` rises once the core domain has loaded settings that
+       hold every register write made before its release (or the reset
+       values, if the register domain is in reset) and at least eight cycles
+       have passed. A request in the first cycle that ``req<n>_ready`` is 1
+       is taken normally. ``STATUS`` bit 0 shows when the ports are open.
    * - ``cfg_rst_n``
      - Returns the registers to their reset values, and ``cfg_ack`` stays 0.
        The core domain keeps running with the settings it holds until the

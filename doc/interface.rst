@@ -103,14 +103,21 @@ visible at the ports except as latency.
 Latency
 ~~~~~~~
 
-With no other traffic, a binary64 element takes at most 44 cycles from the edge
-at which its request is taken to the first edge at which its result is offered
-on ``res<n>_valid`` (planned: 41). The bound also holds for every element of
-one core that sends binary64 requests back to back while the other cores are
-idle. Binary32 and binary16 elements take 14 and 21
-cycles fewer. Special operands (see below) take about 30 cycles fewer than a
-computed binary64 result. A special operand can therefore finish before an
-earlier computed element, and then waits in the reorder buffer.
+With no other traffic, a binary64 element takes 42 cycles from the edge at
+which its request is taken to the first edge at which its result is offered on
+``res<n>_valid``, against the specification's limit of 44. So does every
+element of one core that sends computed binary64 requests back to back while
+the other cores are idle. Binary32 and binary16 elements take 14 and 21 cycles
+fewer. Elements with special operands or reserved codes (see Arithmetic) skip
+the engines and the rounder and take 31 cycles fewer than a computed binary64
+element. Such an element can therefore finish before an earlier computed
+element, and then waits in the reorder buffer.
+
+A lone core at one request a cycle needs every reorder write and every drain
+cycle of its core. With special operands mixed into its stream, two of the
+core's results can return in one cycle, and later elements of the stream can
+then take longer. One of the two waits a cycle, and because the port drains
+one result a cycle, the elements behind it do not make that cycle up.
 
 Arithmetic
 ----------
@@ -159,9 +166,10 @@ Register port
 
 One access completes at each rising edge of ``cfg_clk`` at which ``cfg_req``
 and ``cfg_ack`` are both 1. The master holds ``cfg_req``, ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata`` steady until then. ``cfg_ack`` is 1 for exactly
-one cycle for each access, so a master that keeps ``cfg_req`` at 1 presents its
-next access in the cycle after the ack, and an access then takes two cycles.
+``cfg_addr`` and ``cfg_wdata`` steady until then. ``cfg_ack`` rises at the
+first ``cfg_clk`` edge that samples ``cfg_req`` at 1 after the previous access,
+and is 1 for one cycle, so every access takes two cycles. A master that keeps
+``cfg_req`` at 1 presents its next access in the cycle after the ack.
 A write takes effect in the register at the edge that raises ``cfg_ack``.
 ``cfg_rdata`` is valid in the cycle in which ``cfg_ack`` is 1 and is 0 in other
 cycles and after a write.
@@ -198,13 +206,29 @@ Bits that the table does not name read as 0 and ignore writes.
   element is issued, and requests wait in the block until a tile is enabled.
 
 ``ISSUE_SHARE``
-  Each core's weight in the issue scheduler, 1 to 15. In each round a core with
-  waiting elements is given up to its weight in issue turns before the round
-  starts again. A written 0 is stored and read back as 1. With equal shares and
-  every core waiting, two elements are issued a cycle and the cores are issued
-  in turn, so each core is issued exactly once in every two cycles. Near the end of a round
-  with unequal shares only one core may be left with turns, and it issues one
-  element a cycle.
+  Each core's weight in the issue scheduler, 1 to 15. A written 0 is stored and
+  read back as 1. In each round a core with waiting elements is given up to its
+  weight in issue turns, and the round starts again once no core with a
+  waiting element has a turn left. Each cycle the scheduler picks up to two
+  cores with turns left, in a rotation that starts after the core issued last
+  (the second pick when two are issued). When the first pick takes the
+  round's last turn (it is the only core in the round with a waiting element,
+  and it has one turn left), the second pick opens the next round. It is the
+  first of the other cores with a waiting element in the rotation, the turns
+  of every core are reloaded from its share in that cycle, and the second
+  pick's issue counts against the new round. Each core keeps its share of the
+  turns.
+
+  With equal shares and every core waiting, the cores are issued in turn, two
+  a cycle while both halves of the tile array have an enabled tile with a free
+  entry, so each core is issued once in every two cycles. Any two or more
+  cores that keep binary64 elements waiting at equal shares get about the
+  full rate of the engines between them (*Vaquita-DSU specification*, section
+  Throughput). A core issues at most one element a cycle, so with unequal
+  shares a core with a larger share can be left alone in the round, issuing
+  one element a cycle, and the shares' proportions can then hold the rate
+  lower. A pick goes to the other half when one half has no enabled tile with
+  a free entry, and only the first pick is issued in that cycle.
 
   Bit 16, ``SINGLE_ISSUE`` (reset 0), caps the issue rate for power. While the
   core domain uses it at 1, only the first pick of the round robin issues and
@@ -219,8 +243,16 @@ Bits that the table does not name read as 0 and ignore writes.
 ``STATUS``
   Bit 0 is 1 when the request ports are open: the core domain is out of reset,
   has loaded its settings and has waited its eight cycles. It is seen through a
-  synchronizer, so it follows the core domain by a few ``cfg_clk`` cycles. Bit 1 is 1 from a write to ``TILE_ENABLE`` or
-  ``ISSUE_SHARE`` until that value is in use in the core domain.
+  synchronizer, so it follows the core domain by a few ``cfg_clk`` cycles.
+  Bit 1 is 1 from a write to ``TILE_ENABLE`` or ``ISSUE_SHARE`` until that
+  value is in use in the core domain. If the core domain is reset in that
+  time, bit 1 can fall before the value is loaded, but the request ports then
+  stay closed until it is, so no element is issued under older settings.
+
+  After a register-domain reset, a read whose word is loaded at the first or
+  second ``cfg_clk`` edge after release returns bit 0 at 0, even while the
+  core domain runs. Bit 1 stays 0 while the reset values cross, and they are
+  in use within three ``cfg_clk`` cycles after release.
 
 ``TILE_BUSY``
   Bit t is 1 while tile t holds an element: from the cycle after an element is
@@ -238,11 +270,14 @@ Settings crossing
 
 ``TILE_ENABLE`` and ``ISSUE_SHARE`` live in the register domain. The core
 domain holds a copy that the register domain refreshes continuously by a
-four-phase handshake through two-stage synchronizers. A written value is in use
-within about 60 ns of the write (two round trips), when ``STATUS`` bit 1
-falls. Elements scheduled before that use the old value, so the order between a
-write and elements issued in the same interval is free. Software that must know
-a tile is idle of new work polls ``STATUS`` bit 1 after the write.
+four-phase handshake through two-stage synchronizers. While the core domain
+runs, a written value is in use, and ``STATUS`` bit 1 has fallen, at most 15
+``cfg_clk`` cycles (60 ns) after the edge that raises ``cfg_ack`` for the
+write. This covers two round trips, because the transfer under way at the
+write may hold the old value. Elements scheduled before the new value is in
+use get the old one, so the order between a write and elements issued in that
+interval is free. Software that must know a tile is idle of new work polls
+``STATUS`` bit 1 after the write.
 
 A write that changes ``SINGLE_ISSUE`` in mid-traffic takes effect at the core
 edge that loads the settings copy. Elements scheduled before that edge are
@@ -275,19 +310,27 @@ Resets
 
 Each domain's reset passes through a two-stage synchronizer of plain flops, in
 assertion and in release, so it takes effect at the second rising edge of its
-clock after the pin changes. ``rst_n`` and ``cfg_rst_n`` must be held low for at
-least three cycles of their clock. The handshake outputs of a domain
-(``req<n>_ready`` and ``res<n>_valid``, or ``cfg_ack``) are 0 from that edge on
-and stay 0 while the domain is in reset, so no port takes a transfer while the
-logic behind it is in reset.
+clock after the pin changes. Release below means the edge at which the release
+takes effect. ``rst_n`` and ``cfg_rst_n`` must be held low for at least three
+cycles of their clock, and must stay high for at least three cycles of their
+clock after a release. The handshake outputs of a domain (``req<n>_ready`` and
+``res<n>_valid``, or ``cfg_ack``) are 0 from the edge at which the reset takes
+effect and stay 0 while the domain is in reset, so no port takes a transfer
+while the logic behind it is in reset.
 
 Core-domain reset
   Every element in flight in the block, from the skid buffers to the output
   queues, is discarded, including those taken in the two cycles before the reset
   took effect. The register domain keeps running. After release the request
-  ports stay closed (``req<n>_ready`` at 0) until the core domain has loaded the
-  current settings from the register domain, or the reset values if the
-  register domain is itself in reset, and at least eight cycles have passed.
+  ports stay closed (``req<n>_ready`` at 0) until the core domain has loaded
+  its settings and at least eight cycles have passed. The core domain answers
+  the first settings transfer after its reset without taking it, because that
+  transfer may have been loaded before a write made during the reset, and
+  loads the next one. Every write to ``TILE_ENABLE`` and ``ISSUE_SHARE`` made
+  before release, ``SINGLE_ISSUE`` included in the 1 GHz grade, is therefore
+  in use from the first element issued after it. If the register domain is in
+  reset when the core domain leaves reset, the core domain loads the reset
+  values instead.
   The core copy of ``SINGLE_ISSUE`` is 0 from the edge at which the reset takes
   effect until the settings are loaded.
   A request in the first cycle that ``req<n>_ready`` is 1 is taken normally.
@@ -299,13 +342,13 @@ Register-domain reset
   The registers return to their reset values and ``cfg_ack`` stays 0. The core
   domain keeps running with the settings it holds, ``SINGLE_ISSUE`` included.
   Once the register domain is out of reset, its reset values cross and replace
-  them, so the issue cap ends then. An access in the first
-  cycle after release is taken normally. ``TILE_BUSY`` reads 0x00000FFF
-  from the edge at which the reset takes effect until the second ``cfg_clk``
-  edge after release, so a read in that window shows every tile as busy rather
-  than a loaded tile as idle. An access in the first cycle after release loads
-  its read word at the first edge and returns 0x00000FFF. From the second edge
-  on, each bit follows its tile again.
+  them (see ``STATUS``), so the issue cap ends then. An access in the first
+  cycle after release is taken normally. A read whose word is loaded at the
+  first or second ``cfg_clk`` edge after release returns ``TILE_BUSY`` as
+  0x00000FFF, because the second stage of each synchronizer holds its reset
+  value through the second edge. Such a read shows every tile as busy rather
+  than a loaded tile as idle. From the third edge on, each bit follows its
+  tile again.
 
 Scan
 ----

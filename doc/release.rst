@@ -150,8 +150,10 @@ still hold for both lines, and these are added for the grade:
 
 - A change of ``scan_en`` within a functional cycle is not supported. The top
   cannot bring it to the far tiles' clock gates in time at 1.000 ns, so the
-  grade's flows time it from the clock edge, and sign-off times it at the
-  10 ns shift period only.
+  grade's flows time it from the clock edge. Sign-off times no change of it
+  at any period, because both modes of every configuration set it by case
+  analysis (0 in ``func``, 1 in ``shift``), and the chip must switch it with
+  the clocks at the shift period or stopped.
 - The grade's worst port path, ``res2_ready`` into the reorder buffer's
   output words, carries hold buffers that its clock skew at FF asks for.
 - The top's VSS drop is 1.89% of its 2.0%, with the grid of release 1.2.

@@ -71,12 +71,16 @@ An element goes through the block as follows.
 #. Scheduler. A weighted round robin over the four cores picks up to two
    elements a cycle, one for each half of the block. Issue port W feeds the
    six west tiles and issue port E the six east tiles. A core issues at most
-   one element a cycle. Within a half, the element goes to an enabled tile
-   with free operand-file entries, which the top tracks by credits. A tile with
-   at least six free entries (so an engine is idle) is preferred, then one with
-   at least three, then any, each time the lowest index first. These three
-   classes are cheaper to compare than a full "most free entries" search, which
-   was on the scheduler's longest path.
+   one element a cycle. When the first pick takes the last turn of a round,
+   the second pick opens the next round among the other waiting cores, so
+   the end of a round leaves no issue port idle while other cores wait.
+   Within a half, the element goes to an enabled tile with free operand-file
+   entries, which the top tracks by credits. A tile that holds fewer elements
+   than it has engines (at least five of its eight entries free, at four
+   engines) has an idle engine and is preferred. Then comes a tile with at
+   least three free entries, then any, each time the lowest index first.
+   These three classes are cheaper to compare than a full "most free
+   entries" search, which was on the scheduler's longest path.
 #. Tile input. The issue bus (op, fmt, rm, both operands, core and slot, 144
    bits) is registered at the tile's edge.
 #. Pre-normalizer. In two stages it unpacks the operands, checks NaN-boxing,
@@ -161,8 +165,10 @@ output register to ``res<n>_valid``            1
 total                                          41
 =============================================  ======
 
-The three spare cycles are held for a register stage that timing closure may
-need on a long wire (the issue and return buses cross up to three tiles).
+The RTL measures 42 cycles in the testbench's latency run, one more than
+planned. The two cycles left under the limit are held for a register stage
+that timing closure may need on a long wire (the issue and return buses cross
+up to three tiles).
 
 Throughput
 ~~~~~~~~~~
@@ -176,9 +182,20 @@ pipeline has filled, and an engine may never idle between elements.
 An element holds its entry for about 36 cycles (pre-normalizer 2, engine 29,
 rounder 2, return and credit 3), so eight entries let a tile start up to
 8/36 = 0.22 elements a cycle, against the 4/29 = 0.138 that its engines take.
-Issue (two a cycle), return writes (one a cycle for each core) and drain (one
-a cycle for each core) all exceed the demand. A single core is limited by its
-own ports to one result a cycle.
+With several cores sending, issue (two a cycle), return writes (one a cycle
+for each core) and drain (one a cycle for each core) all exceed the demand.
+A lone core is limited by its own ports to one result a cycle. At one request
+a cycle it uses every return write and drain cycle of its core, so when two of
+its results return in one cycle, as a special operand's can, the rest of its
+stream falls a cycle behind (*Vaquita-DSU interface*, section Latency).
+
+The rate holds for any two or more cores that keep binary64 elements waiting
+at equal shares. At reset shares and one request a cycle from each core, two
+or four cores get 1.655 results a cycle and three cores 1.654. A core issues
+at most one element a cycle, so with unequal shares a core with a larger
+share can be left issuing alone for part of each round, and the proportions
+can hold the rate lower. The testbench's workload run measures four cores and
+three cores and reports the smaller figure.
 
 Reorder buffers
 ~~~~~~~~~~~~~~~
@@ -225,11 +242,15 @@ A reset of one domain alone leaves the other running:
 
 - ``rst_n`` alone discards every element in flight, from the skid buffers to
   the output queues. The settings that the core domain holds are reset too,
-  so its request ports stay closed until it has loaded the current settings
-  from the register domain. If the register domain is itself in reset, the
-  core domain loads the reset values instead. Without this, a tile that
-  software has disabled (a faulty one, say) would get work in the ten or more
-  cycles that the settings take to cross again.
+  so its request ports stay closed until it has loaded them again. Without
+  this, a tile that software has disabled (a faulty one, say) would get work
+  in the cycles that the settings take to cross again. The first transfer
+  that the core side sees after its reset may have been loaded before a write
+  made during the reset, so the core side acknowledges it without taking it.
+  The register side reloads its hold register only after that acknowledge, so
+  the next transfer, which the core side takes, holds every write made before
+  the release. If the register domain is itself in reset when the core domain
+  leaves reset, the core domain loads the reset values instead.
 - ``cfg_rst_n`` alone returns the registers to their reset values. The core
   domain keeps the settings it holds until the register domain is out of
   reset and its reset values cross.
@@ -517,13 +538,17 @@ The tile's budgets for its buses are set by the wires in the top, not by the
 period, so they stay at 420 ps in and 300 ps out. The recurrence keeps one
 radix-4 iteration a cycle and binary64 latency stays at 42 cycles.
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so sign-off times
-it only at the 10 ns shift period. The flows time it at the functional period
-as well, because they read one SDC with ``scan_en`` free. At 1.000 ns the top
-cannot bring it to the far tiles' clock gates within a functional cycle (the
-gates' test enables have 64 ps of setup and are clocked about 120 ps before
-the tile's registers), so the grade does not claim a scan enable that
-switches within a functional cycle. The grade's tile still repairs
+Sign-off does not time a change of ``scan_en`` at any period, in either line.
+Every mode file of both levels (``constraints/*.func.sdc`` and
+``constraints/*.shift.sdc``) sets it by case analysis, to 0 in ``func`` and 1
+in ``shift``, and these are the only modes of every sign-off configuration and
+of the hand-off's mode SDCs. Only the flows time it, at the functional period,
+because they read one SDC with ``scan_en`` free. The chip must therefore
+switch ``scan_en`` with the clocks at the shift period or stopped. At
+1.000 ns the top cannot bring it to the far tiles' clock gates within a
+functional cycle (the gates' test enables have 64 ps of setup and are clocked
+about 120 ps before the tile's registers), so the grade does not claim a scan
+enable that switches within a functional cycle. The grade's tile still repairs
 ``scan_en`` as arriving 480 ps after its registers' clock, which is what
 release 1.2's top delivers to the farthest tile at the grade's budget plus
 70 ps. The grade's top times it from its mean clock arrival, the earliest
