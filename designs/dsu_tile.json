@@ -1,16 +1,16 @@
 {
   "top": "dsu_tile",
   "files": [
-    "rtl/dsu_pkg.sv",
-    "rtl/dsu_tile_pkg.sv",
-    "rtl/dsu_clock_gate.sv",
-    "rtl/dsu_digit_select.sv",
-    "rtl/dsu_engine.sv",
-    "rtl/dsu_opfile.sv",
-    "rtl/dsu_prenorm.sv",
-    "rtl/dsu_rounder.sv",
-    "rtl/dsu_tile.sv",
-    "rtl/dsu_tile_ctrl.sv"
+    "build/vaquita_dsu/top_src/rtl/dsu_pkg.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile_pkg.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_clock_gate.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_digit_select.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_engine.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_opfile.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_prenorm.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_rounder.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile.sv",
+    "build/vaquita_dsu/top_src/rtl/dsu_tile_ctrl.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,7 +41,7 @@
       "build/vaquita_dsu/top_src/rtl/dsu_sync.sv",
       "build/vaquita_dsu/top_src/rtl/dsu_tile_pick.sv",
       "build/vaquita_dsu/top_src/rtl/vaquita_dsu.sv",
-      "model/dsu_ref_pkg.sv",
+      "build/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
       "build/vaquita_dsu/top_src/tb/models/fakeregfile_128x64.sv",
       "build/vaquita_dsu/top_src/tb/dsu_tb_pkg.sv",
       "build/vaquita_dsu/top_src/tb/dsu_tb.sv"
@@ -68,7 +68,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/dsu_ref_pkg.sv",
+  "model": "build/vaquita_dsu/top_src/model/dsu_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

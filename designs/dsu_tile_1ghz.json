@@ -1,16 +1,16 @@
 {
   "top": "dsu_tile",
   "files": [
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_pkg.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile_pkg.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_clock_gate.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_digit_select.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_engine.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_opfile.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_prenorm.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_rounder.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile.sv",
-    "build/1ghz/vaquita_dsu/eco_src/rtl/dsu_tile_ctrl.sv"
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_pkg.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile_pkg.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_clock_gate.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_digit_select.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_engine.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_opfile.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_prenorm.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_rounder.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile.sv",
+    "build/1ghz/vaquita_dsu/top_src/rtl/dsu_tile_ctrl.sv"
   ],
   "inc": [],
   "clocks": [
