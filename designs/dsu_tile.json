@@ -61,9 +61,7 @@
       "+test=cfg_reset +seed=6",
       "+test=latency +seed=7",
       "+test=workload +seed=8",
-      "+test=tile_busy +seed=9",
-      "+test=tile_choice +seed=12",
-      "+test=reset_settings +seed=13"
+      "+test=tile_busy +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

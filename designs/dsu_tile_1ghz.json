@@ -63,9 +63,7 @@
       "+test=workload +seed=8",
       "+test=tile_busy +seed=9",
       "+test=tile_busy +seed=10",
-      "+test=single_issue +seed=11",
-      "+test=tile_choice +seed=12",
-      "+test=reset_settings +seed=13"
+      "+test=single_issue +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

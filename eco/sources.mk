@@ -80,10 +80,6 @@ TOP_TB_RUNS += \
   "+test=single_issue +seed=11"
 endif
 
-TOP_TB_RUNS += \
-  "+test=tile_choice +seed=12" \
-  "+test=reset_settings +seed=13"
-
 TOP_TB_JOBS ?= 4
 TOP_TB_VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module dsu_tb -j $(TOP_TB_JOBS)

@@ -28,7 +28,27 @@
      end
  
      if (res_ready[n]) begin
-@@ -1738,8 +1752,30 @@
+@@ -1547,6 +1561,13 @@
+     stop_traffic();
+     set_ports(0, 100);
+     wait_idle();
++
++    // settings written while the core domain is in reset, from both domains
++    // in reset as at power-up
++    assert_core_reset();
++    assert_cfg_reset();
++    wait_clk(8);
++    test_reset_settings();
+   endtask
+ 
+   // register-domain reset alone
+@@ -1734,12 +1755,36 @@
+     $display("binary64 latency of one core at full rate: %0d cycles", stream_latency_max);
+     if (stream_latency_max > LATENCY_LIMIT_B64)
+       fail($sformatf("binary64 latency %0d cycles with one core at full rate, limit %0d", stream_latency_max, LATENCY_LIMIT_B64));
++
++    test_tile_choice();
+   endtask
  
    // sustained binary64 workload
  
@@ -59,7 +79,7 @@
      int total;
  
      total = 4 * elements;
-@@ -1750,9 +1786,206 @@
+@@ -1750,9 +1795,206 @@
      wait_idle();
      rate = real'(rate_last_count - rate_first_count) / real'(rate_last_edge - rate_first_edge);
      $display("%0d binary64 results, %0d of them in %0d cycles", total, rate_last_count - rate_first_count, rate_last_edge - rate_first_edge);
@@ -267,23 +287,3 @@
    endtask
  
    // draining a tile
-@@ -2007,7 +2240,9 @@
-       end
-     join_none
- 
--    start_up();
-+    // reset_settings makes its own start-up
-+    if (test_name != "reset_settings")
-+      start_up();
-     case (test_name)
-       "directed": test_directed();
-       "random": test_random();
-@@ -2018,6 +2253,8 @@
-       "latency": test_latency();
-       "workload": test_workload();
-       "tile_busy": test_tile_busy();
-+      "tile_choice": test_tile_choice();
-+      "reset_settings": test_reset_settings();
-       default: fatal($sformatf("unknown test %s", test_name));
-     endcase
-     wait_idle();

@@ -28,7 +28,7 @@
      end
  
      if (res_ready[n]) begin
-@@ -1719,9 +1733,9 @@
+@@ -1719,9 +1733,10 @@
      judge_issue(1'b1, shadow_issue_share, "after a core reset");
      check_register(ADDR_ISSUE_SHARE);
  
@@ -36,12 +36,36 @@
 -    // settings loaded before it, so the ports may reopen in the old mode. The
 -    // new one is in use once STATUS bit 1 falls.
 +    // A write during a long core reset is in use when the ports reopen. This
-+    // loop only checks that the new mode holds once STATUS bit 1 falls; the
-+    // reset_settings run checks it from the first issue.
++    // loop only checks that the new mode holds once STATUS bit 1 falls;
++    // test_reset_settings, at the end of this run, checks it from the first
++    // issue.
      for (int round = 0; round < 2; round++) begin
        note("SINGLE_ISSUE written during a core reset");
        assert_core_reset();
-@@ -2010,10 +2024,32 @@
+@@ -1757,6 +1772,13 @@
+     check_register(ADDR_ISSUE_SHARE);
+     stop_traffic();
+     wait_idle();
++
++    // settings written while the core domain is in reset, from both domains
++    // in reset as at power-up
++    assert_core_reset();
++    assert_cfg_reset();
++    wait_clk(8);
++    test_reset_settings();
+   endtask
+ 
+   // register-domain reset alone
+@@ -1993,6 +2015,8 @@
+     $display("binary64 latency of one core at full rate: %0d cycles", stream_latency_max);
+     if (stream_latency_max > LATENCY_LIMIT_B64)
+       fail($sformatf("binary64 latency %0d cycles with one core at full rate, limit %0d", stream_latency_max, LATENCY_LIMIT_B64));
++
++    test_tile_choice();
+   endtask
+ 
+   // sustained binary64 workload
+@@ -2010,10 +2034,32 @@
      $display("%0d binary64 results, %0d of them in %0d cycles", total, rate_last_count - rate_first_count, rate_last_edge - rate_first_edge);
    endtask
  
@@ -74,7 +98,7 @@
  
      if ($test$plusargs("single_issue")) begin
        write_setting(ADDR_ISSUE_SHARE, ISSUE_SHARE_RESET | SINGLE_ISSUE);
-@@ -2024,9 +2060,234 @@
+@@ -2024,9 +2070,234 @@
        return;
      end
      b64_rate(rate);
@@ -310,23 +334,3 @@
    endtask
  
    // single issue
-@@ -2388,7 +2649,9 @@
-       end
-     join_none
- 
--    start_up();
-+    // reset_settings makes its own start-up
-+    if (test_name != "reset_settings")
-+      start_up();
-     case (test_name)
-       "directed": test_directed();
-       "random": test_random();
-@@ -2400,6 +2663,8 @@
-       "workload": test_workload();
-       "tile_busy": test_tile_busy();
-       "single_issue": test_single_issue();
-+      "tile_choice": test_tile_choice();
-+      "reset_settings": test_reset_settings();
-       default: fatal($sformatf("unknown test %s", test_name));
-     endcase
-     wait_idle();
