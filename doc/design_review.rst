@@ -198,12 +198,12 @@ RTL. The tile does not change.
      - core 2 alone sends 60 requests, one a cycle, the even ones binary64 divides of normal operands and the odd ones binary64 0/x. From about the 25th divide every element took 59 cycles against the limit of 44, because the first class of the tile choice asked for six free entries, and a tile with three elements and an idle engine ranked with tiles whose engines were all busy
      - medium
      - ``dsu_tile_pick`` puts first a tile with at least ``TILE_ENTRIES - TILE_ENGINES + 1`` free entries (five at four engines), which holds fewer elements than it has engines
-     - bench ``+test=tile_choice``: the same stream, held to the 44-cycle limit
+     - bench ``+test=latency``, which ends with the same stream, held to the 44-cycle limit
    * - F2
      - ``cfg_rst_n`` released, ``TILE_ENABLE`` = 0x002 written, and ``rst_n`` released 20 ``cfg_clk`` cycles later with every core offering requests. The core side took the settings transfer that was loaded before the write and opened its ports with every tile enabled, so ``TILE_BUSY`` read 0x27F to 0x6FF for about 15 cycles after the ports opened
      - high
      - after its own reset the core side of ``dsu_settings_cdc`` acknowledges the first transfer without taking it and takes the next, which the register side loads after that acknowledge. The ports open once it is taken. The reset values still load directly when the register domain is in reset
-     - bench ``+test=reset_settings``: the case above, a write during an ``rst_n`` pulse in mid-traffic, and in the grade ``SINGLE_ISSUE`` written during the reset
+     - bench ``+test=core_reset``, which ends with the case above (both domains first put in reset as at power-up), writes during ``rst_n`` pulses in mid-traffic, and in the grade ``SINGLE_ISSUE`` written during a pulse
    * - F3
      - cores 0 to 2 at reset shares, each at one request a cycle. In every other cycle one core was left alone in the round with its last turn, the second issue port stayed idle, and the block returned 1.500 binary64 results a cycle against the 1.6 required
      - medium

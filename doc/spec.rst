@@ -264,10 +264,7 @@ every scan flop is on a chain except the spare flops of the 1 GHz grade's top
 scan flop of the kit has an asynchronous reset. The spares are held for a
 later metal-only fix, which may put one on a chain or use it as a plain flop,
 so they carry the prefix ``spare_``, take their SI, SE and D from a tie cell,
-and are left off the chains. Release 1.4's ECO uses three of them as plain
-flops (``spare_regs_0_flop``, ``spare_regs_1_flop`` and
-``spare_scheduler_0_flop``, see Single issue below), which keep their names
-and their tied SI and SE, and stay off the chains. The scan check counts both kinds and fails on
+and are left off the chains. The scan check counts both kinds and fails on
 any other flop that is off the chains. Each
 tile has four chains with declared ports (``scan_en``, ``scan_in[3:0]``,
 ``scan_out[3:0]``). The top joins chain k of the twelve tiles in turn with a
@@ -606,3 +603,19 @@ integration holds. ``cfg_wdata[16]``, unread before, runs about 270 um from
 its west-edge pin to the register block on M6 and M7, with the group's BUFx4
 as its port buffer at the far end.
 
+Three faults mended, both tops built again (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends the tile choice at four engines, the last turn of a round
+and the settings load after a core-domain reset, as Data flow, Throughput and
+Resets above describe. The RTL and bench changes are patches in
+``eco/top_fixes/``, over release 1.2's patches in the 900 MHz line and over
+release 1.4's in the grade. Both tops are built again from synthesis on their
+patched copies, with the flow, floorplan, grid and constraints of release
+1.4, so the grade's top holds its 422 spares again, none of them in use. The
+tiles do not change. The changes reach the scheduler's pick logic and the class compare
+for each of the twelve tiles, far more logic than the earlier ECOs changed,
+and a top takes about two minutes from synthesis to GDS, so we built the
+tops again rather than make a third ECO. The ECOs of releases 1.2 and 1.4
+describe how those releases were made. Their stages are outside the build
+from release 1.5 on and run at commit ``4dc0e02``.
