@@ -7,37 +7,17 @@ the register port, both clocks, the resets and scan enter on its west edge.
 Inside, twelve copies of the hardened tile ``dsu_tile`` stand in two rows of
 six, and the top's own logic and the four reorder SRAMs fill a column in the
 middle. What the cores and software see at the ports and in the registers is
-specified in *Vaquita-DSU interface* (``interface.rst``), and how the block is
-built in *Vaquita-DSU specification* (``spec.rst``).
+specified in *Vaquita-DSU interface*, and how the block is built in
+*Vaquita-DSU specification*.
 
-Each figure below names the run that made it, as listed in
-``runs/README.rst``. Most come from "clean sign-off 4", the ``make signoff``
-from a fresh clone of commit ``2ffdb92`` that signed release 1.2 off, in which
-the tile, the base top and the ECO'd top ended ``SIGNOFF PASS``
-(``runs/2026-12-21-clean-signoff-1.2.rst``), or from "clean sign-off 3", which
-signed release 1.1 off. The tile and the base top of both runs are
-byte-identical, and so are their figures. Where the ECO'd top differs from the
-base, its figure is given. Coordinates are in um from the block's south-west
-corner.
-
-The ECO'd top of release 1.2
-----------------------------
-
-Release 1.2 adds the read-only register ``TILE_BUSY`` (``0x10``) to the
-routed top of release 1.1 by a functional ECO, and the ECO'd top is the block
-that it hands off, in ``build/handoff/vaquita_dsu_eco/`` (``make
-handoff-eco``), with the same files as the base top's folder. Its pins, pin
-order, outline, power grid and clock tree, and the place of every cell of the
-base, are release 1.1's, as sign-off's frozen check of the ECO confirms, and
-its LEF is byte-identical to the base's. Its GDS, DEF, netlist, SPEF,
-Liberty, mode SDCs and chain file are its own. The ECO's 36 flops and 161
-other cells stand in the column beside the credit counters and the register
-block (``doc/images/eco_column.png``). Software uses the register to drain a
-tile that it has disabled (*Vaquita-DSU interface*, section Disabling and
-draining a tile). Every other figure of this page holds for the ECO'd top
-too, except for the clock figures (see Clocks), the scan chains (see Scan) and
-those that the run records ``runs/2026-12-21-eco-tile-busy.rst`` and
-``runs/2026-12-21-clean-signoff-1.2.rst`` give for it.
+In release 1.5 the top of each line is built from synthesis on the mended
+RTL, and its tiles are the released ones, byte for byte. Each figure below
+names the run that made it, as listed in the table of runs. The top's figures
+come from run "1.5 record", the whole sign-off of the four configurations on
+the layouts of release 1.5, and from the flow's reports of those layouts. The
+tile's figures come from "clean sign-off 3" and "clean sign-off 4", which
+signed releases 1.1 and 1.2 off with the same tile. Coordinates are in um from
+the block's south-west corner.
 
 Outline
 -------
@@ -65,8 +45,9 @@ Tiles 0 to 2 (north) and 6 to 8 (south) stand west of the column at
 x = 0.018, 84.690 and 169.362, and tiles 3 to 5 and 9 to 11 east of it at
 x = 390.528, 475.200 and 559.872. The west tiles are mirrored so that every
 tile's bus pins face the column. The places are those of the top's floorplan
-report (``reports/floorplan.rpt`` of the ``floorplan`` stage) for top sign-off
-4, and the channel width that of the floorplan check of its finished layout.
+report (``reports/floorplan.rpt`` of the ``floorplan`` stage) for the layout
+of "1.5 record", and the channel width that of the floorplan check of its
+finished layout.
 
 The tile has separate hand-off views. Its core is 78.408 x 73.44 um. Its bus
 pins are on M4 along the edge that faces the column, its clock, reset and scan
@@ -79,8 +60,7 @@ Pins
 Each core's ports are spread over a window of 120 um centred at a quarter
 point of the north or south edge, on M7. Everything else enters the west edge
 inside the row channel, on M4 and M6. The positions below are those of the
-finished layout of clean sign-off 3 (the same as in release 1.0), and the
-top's LEF gives every pin exactly.
+top's LEF for the layout of "1.5 record", which gives every pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +114,11 @@ Within a window the pins run from west to east in name order:
 ``req<n>_data[0]`` to ``[145]``, ``req<n>_ready``, ``req<n>_valid``,
 ``res<n>_data[0]`` to ``[79]``, ``res<n>_ready`` and ``res<n>_valid``. They
 sit on the M7 tracks that the block's M7 straps leave free, so their spacing
-is not quite even. Cores 2 and 3 mirror cores 0 and 1 at the same x. On the
-west edge ``clk`` is on M6 at y = 80.272 and ``cfg_clk`` on M4 at y = 80.172.
+is not quite even. Cores 2 and 3 mirror cores 0 and 1 at the same x. These
+places are fixed by the layout scripts and are the same in every release. The
+west-edge pins are placed by the pin placer from the netlist, so their order
+and layers can change whenever the top is built again. In release 1.5 ``clk``
+is on M4 at y = 80.076 and ``cfg_clk`` on M6 at y = 80.144.
 
 Layers over the block
 ~~~~~~~~~~~~~~~~~~~~~
@@ -189,15 +172,14 @@ asynchronous. In the shift mode both run at 10 ns.
 From there balanced branches reach the column's registers and the twelve tile
 clock pins. A tile's pin is reached earlier by the tile's own insertion delay,
 so that the registers at both ends of a tile bus are clocked together.
-``cfg_clk`` has a separate small tree in the column. In the ECO'd top its
-latest registers are the ECO's synchronizers.
+``cfg_clk`` has a separate small tree in the column.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The cluster's clock tree should therefore treat the ``clk`` pin as
 a sink with that mean as its insertion delay, as the top does with its tiles,
 so that the cores' port registers are clocked with the block's.
 
-Sign-off's clock check of the ECO'd top (clean sign-off 4) measured:
+Sign-off's clock check of the top (run "1.5 record") measured:
 
 .. list-table::
    :header-rows: 1
@@ -207,36 +189,31 @@ Sign-off's clock check of the ECO'd top (clean sign-off 4) measured:
      - Mean insertion delay to the registers, SS / TT / FF (ps)
      - Skew of the port registers to that mean, worst corner (ps)
    * - ``clk``
-     - 457.5 / 349.7 / 289.3
-     - 13.0 at SS, 2,179 registers (limit 55.6)
+     - 467.6 / 358.3 / 297.2
+     - 12.2 at SS, 2,179 registers (limit 55.6)
    * - ``cfg_clk``
-     - 199.0 / 154.5 / 129.3
-     - 5.8 at SS, 65 registers (limit 200)
+     - 207.1 / 159.9 / 133.7
+     - 2.1 at FF, 67 registers (limit 200)
 
-The worst clock slew at TT is 25.9 ps (limit 60 ps), at the clock pin of the
-ECO's flop ``tile_busy[8]``. In the base top of release 1.1 the ``cfg_clk``
-figures are 195.4 / 151.6 / 126.8 ps with 4.3 ps of skew, the ``clk`` figures
-differ by 0.1 ps, and the worst slew is 24.1 ps, at a register of the request
-queue of core 0. The ECO's 36 flops hang on existing clock leaves, so the
-tree's buffers and their places are release 1.1's.
+The worst clock slew at TT is 27.6 ps (limit 60 ps), at the clock pin of a
+register of the return path's hold stage (``u_return_arb.g_hold[6]``).
 
-The flow's reports of the same layout, with extracted wires, give the
-parts of the tree. The first three rows come from ``reports/clock_tiles.rpt``
-and ``reports/clock.rpt`` of the ECO'd top's ``eco_finish`` stage, and the
-tile rows from ``reports/clock.rpt`` of the tile's ``finish`` stage (clean
-sign-off 4):
+The flow's reports of the same layout, with extracted wires, give the parts
+of the tree. The first three rows come from ``reports/clock_tiles.rpt`` and
+``reports/clock.rpt`` of the top's ``finish`` stage, and the tile rows from
+``reports/clock.rpt`` of the tile's ``finish`` stage (clean sign-off 4):
 
 ================================================  ==============  ==============
 Figure (ps)                                       Slow corner     Fast corner
 ================================================  ==============  ==============
-mean ``clk`` arrival at the column's registers    448.5           279.9
-``clk`` at the twelve tile clock pins             259.4 to 274.5  144.1 to 156.7
-``cfg_clk`` at its registers                      172.7 to 212.5  109.8 to 136.2
+mean ``clk`` arrival at the column's registers    458.1           288.3
+``clk`` at the twelve tile clock pins             269.2 to 282.1  152.8 to 162.6
+``cfg_clk`` at its registers (rising edge)        185.6 to 217.7  118.2 to 138.7
 inside a tile, clock pin to registers             165.5 to 216.1  98.3 to 127.5
 skew between a tile's registers                   50.5            29.2
 ================================================  ==============  ==============
 
-The ``clk`` skew that the top's ``clock.rpt`` prints (270.8 ps at the slow
+The ``clk`` skew that the top's ``clock.rpt`` prints (268.5 ps at the slow
 corner) runs from a tile's clock pin, which is early on purpose, to a
 register of a request queue, so it is not a skew between registers. Each
 reorder SRAM is clocked from three tree levels above the leaf beside it, so
@@ -323,18 +300,25 @@ load 10 fF in all analyses. Sign-off checks the same budgets from
      - 1.6 ns (40% of 4.0 ns)
      - 4.0 ns
 
-The port paths meet these budgets with the slacks below. The flat figures
-time the top's netlist with the tile's netlist in all twelve instances
-(``make check-flat-timing``, ``runs/2026-12-20-flat-timing.rst``), on the
-layout of clean sign-off 3, in its own checks.
+The port paths meet these budgets with the slacks below, in run "1.5 record".
+The top alone is timed by sign-off. The flat figures time the top's netlist
+with the tile's netlist in all twelve instances (``make check-flat-timing``,
+run record *Flat timing across the hierarchy*), on the same layouts, in the
+own checks that follow the sign-off runs.
 
-==========================================  =========  =========  ======================
-Worst port path, ``func`` (ps)              Setup SS   Hold FF    Run
-==========================================  =========  =========  ======================
-output paths, top alone                     +180.8     +103.0     clean sign-off 3
-every port path, flat netlist               +125.6     +14.1      clean sign-off 3
-every port path, flat, ECO'd top            +125.5     +13.4      clean sign-off 4
-==========================================  =========  =========  ======================
+==========================================  =========  =========
+Worst port path, ``func`` (ps)              Setup SS   Hold FF
+==========================================  =========  =========
+every port path, top alone                  +116.6     +11.1
+output paths, top alone                     +176.0     +88.8
+every port path, flat netlist               +128.2     +4.9
+==========================================  =========  =========
+
+The worst setup path runs from ``res3_ready`` into the reorder buffer's
+output word, and the worst hold path from ``req1_data[0]`` into the request
+queue of core 1. The flat netlist counts the tiles' registers in the mean
+clock arrival, so its reference for the port budgets differs from that of
+the top alone, and its input hold margin at FF is the smaller.
 
 Handshakes
 ~~~~~~~~~~
@@ -403,33 +387,29 @@ writes the feed points from them into
 =============  =====  ===============  ===============  =======================
 Level          Limit  VDD              VSS              Run
 =============  =====  ===============  ===============  =======================
-tile           1.0%   0.25% (1.74 mV)  0.28% (1.97 mV)  clean sign-off 3
-top            2.0%   1.17% (8.17 mV)  1.76% (12.3 mV)  clean sign-off 3
+tile           1.0%   0.26% (1.78 mV)  0.28% (1.99 mV)  1.5 record      
+top            2.0%   1.17% (8.19 mV)  1.76% (12.3 mV)  1.5 record
 tile plus top  3%     1.42%            2.04%            ``make check-ir-total``
                                                         on both reports
 =============  =====  ===============  ===============  =======================
 
-The ECO'd top's drops are the same to the last digit (clean sign-off 4).
-
 The top's worst points are at SRAMs (``g_reorder[0]`` on VDD, ``g_reorder[3]``
 on VSS). The workload power at TT (the testbench's sustained binary64 run,
-``test=workload``, seed 8, 2,124 ns of activity) is:
+``test=workload``, seed 8, 6,092 ns of activity with all four cores and then
+with cores 0 to 2) is:
 
 =====================================  ============  ===============
 Part                                   Power (mW)    Run
 =====================================  ============  ===============
-one tile                               5.01          clean sign-off 3
-the top's own cells                    17.5          clean sign-off 3
-four SRAMs, from their Liberty         20.0          clean sign-off 3
-SRAM allowance for analysis, 4 x 4.0   16.0          clean sign-off 3
-twelve tiles at 5.2                    62.4          clean sign-off 3
-block                                  115.9         clean sign-off 3
+one tile                               5.03          1.5 record      
+the top's own cells                    18.1          1.5 record
+four SRAMs, from their Liberty         20.0          1.5 record
+SRAM allowance for analysis, 4 x 4.0   16.0          1.5 record
+twelve tiles at 5.2                    62.4          1.5 record
+block                                  116.5         1.5 record
 =====================================  ============  ===============
 
-The ECO'd top's own cells draw 0.05 mW more, and the block 115.96 mW (clean
-sign-off 4).
-
-Without the SRAM allowance, and with the tile's measured 5.01 mW, the block
+Without the SRAM allowance, and with the tile's measured 5.03 mW, the block
 draws about 98 mW. The activity comes from a run without cell delays, so glitch
 power is left out, and the SRAMs and tiles count only what their Liberty and
 the fixed figures state, so power and drop are estimates.
@@ -442,23 +422,18 @@ top enters at ``scan_in[k]``, runs through chain k of tiles 0 to 11 in turn
 and then through a strip of the top's own ``clk`` registers, and leaves at
 ``scan_out[k]``. Chain 4 holds the ``cfg_clk`` registers. The six flops of the
 reset synchronizers are on no chain. The lengths are those of the chain file
-of clean sign-off 3's layout, and the scan shift simulation passed all five
+of the layout of "1.5 record", and the scan shift simulation passed all five
 chains on it.
 
 =======  ===========  ========================================  ======
 Chain    Clock        Flops                                     Total
 =======  ===========  ========================================  ======
-0        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
-1        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
-2        ``clk``      12 x 992 in the tiles, 3,207 in the top   15,111
-3        ``clk``      12 x 993 in the tiles, 3,208 in the top   15,124
-4        ``cfg_clk``  96 in the top                             96
+0        ``clk``      12 x 992 in the tiles, 3,210 in the top   15,114
+1        ``clk``      12 x 992 in the tiles, 3,211 in the top   15,115
+2        ``clk``      12 x 992 in the tiles, 3,210 in the top   15,114
+3        ``clk``      12 x 993 in the tiles, 3,211 in the top   15,127
+4        ``cfg_clk``  120 in the top                            120
 =======  ===========  ========================================  ======
-
-In the ECO'd top of release 1.2, chain 1 holds the twelve new ``clk`` flops
-too (3,219 in the top, 15,123 in all) and chain 4 the 24 new synchronizer
-flops (120 in all). The scan shift simulation passed all five chains of the
-ECO'd top.
 
 The kit's scan flops shift through an inverting output, so a chain may invert
 what it shifts. The chain file gives each chain's order and inversion.
@@ -470,9 +445,10 @@ edge and held through the shift. Both sign-off modes hold ``scan_en`` constant
 flow times it instead, against ``clk`` at 1.111 ns, arriving 444 ps after the
 ideal clock edge at the top's pin. Each tile's tree was built for ``scan_en``
 at 780 ps at the tile's pin, which leaves about 340 ps for the top's wire
-across the die (``runs/2026-12-20-scan-enable.rst``). A change of ``scan_en``
-at the functional period is therefore met in the flow but not signed off, and
-the chip should switch it with the clocks at the shift period or stopped.
+across the die (run record *Scan enable into the far tiles*). A change of
+``scan_en`` at the functional period is therefore met in the flow but not
+signed off, and the chip should switch it with the clocks at the shift period
+or stopped.
 
 Hand-off views
 --------------
@@ -558,51 +534,55 @@ that netlist and are written again whenever the layout changes. The read-back
 step reads each file at the fast corner without the helper, and fails on a
 missing file, a ``source`` line, a name that matches nothing or a gap that
 ``check_setup`` reports. Sign-off picks the register again at each corner, so
-slacks timed with these files can differ from its own by a few picoseconds
-(6 ps on the top's functional outputs at FF when they were written, under
-1 ps elsewhere). The written files keep no comments, and the reasons for the
-budgets and exceptions are in ``constraints/``.
+slacks timed with these files can differ from its own by a few picoseconds.
+The written files keep no comments, and the reasons for the budgets and
+exceptions are in ``constraints/``.
 
-The clean sign-off of release 1.2 (run "clean sign-off 4") built every view
-above, of the tile, the base top and the ECO'd top, from a fresh clone. The
-tile's and the base top's files were byte-identical to those of a build of
-release 1.1's commit, and the ECO'd top's to those of the build that the run
-"ECO record" signed off. The ECO'd top's LEF is byte-identical to the base
-top's, and the tile's views and the top's LEF to those of release 1.0. No
+The tile's views are those of its release, byte for byte (release 1.2 in the
+900 MHz line, release 1.3 in the grade), which ``make check-release-sums``
+and ``make grade-check-release-sums`` check against the sums kept in
+``signoff/``. The top's views are those of the build of release 1.5. No
 sign-off run reads the top's LEF or Liberty. The read-back step is their only
 check.
 
 The 1 GHz grade
 ---------------
 
-Release 1.3 adds a second implementation of release 1.2's block with ``clk``
-at 1.000 ns (1 GHz) at SS. It has the same ports, pin places, outline,
-layers, power grid and bump positions as the 900 MHz block, and the same
-function, ``TILE_BUSY`` included, so the sections above hold for it except
-where this one says otherwise. ``make grade-handoff-tile grade-handoff-top``
-writes its views into ``build/1ghz/handoff/dsu_tile/`` and
-``build/1ghz/handoff/vaquita_dsu/``, with the same files as the 900 MHz
-folders, read back the same way. Its mode SDCs are written from the grade's
-constraints (``constraints/vaquita_dsu_1ghz.*.sdc``). The figures below come
-from the grade's development build (``runs/2026-12-22-grade-1ghz.rst`` and
-``runs/2026-12-22-grade-signoff.rst``), and release 1.3's clean run
-(``runs/2026-12-22-clean-signoff-1.3.rst``) rebuilt the grade and gave the
-same sign-off figures.
+The grade is a second implementation of the block with ``clk`` at 1.000 ns
+(1 GHz) at SS. It has the same ports, pin windows, outline, layers, power
+grid and bump positions as the 900 MHz block, and the same function with one
+field more, ``SINGLE_ISSUE`` (``ISSUE_SHARE`` bit 16), with which software
+caps the issue rate at one element a cycle (*Vaquita-DSU interface*, section
+Register port). The sections above hold for it except where this one says
+otherwise. ``make grade-handoff-tile grade-handoff-top`` writes its views into
+``build/1ghz/handoff/dsu_tile/`` and ``build/1ghz/handoff/vaquita_dsu/``, with
+the same files as the 900 MHz folders, read back the same way. Its mode SDCs
+are written from the grade's constraints
+(``constraints/vaquita_dsu_1ghz.*.sdc``). Its tile is release 1.3's, and the
+tile's figures below come from run "1 GHz record", which signed that tile
+off. The top's figures come from run "1.5 record" and the flow's reports of
+the same layout.
+
+The grade's top has west-edge pins of its own, with ``clk`` on M4 at
+y = 80.268 and ``cfg_clk`` on M4 at y = 80.172. Its chain file puts 3,210,
+3,211, 3,211 and 3,211 of the top's flops on chains 0 to 3, and 122 on
+chain 4, two more than at 900 MHz for the register bit of ``SINGLE_ISSUE``
+and its copy in the settings hold register.
 
 The port budgets outside the block are unchanged: 500 ps on the core ports,
 1.8 ns on the register port, 40% of the period on the reset and scan ports.
 At 1.000 ns that leaves 467 ps inside a core port path. ``cfg_clk`` stays at
 4.0 ns. ``scan_en`` must be set at least one shift period (10 ns) before the
 first shift edge and held through the shift, and no change of it within a
-functional cycle is supported at this grade (``spec.rst``, section The 1 GHz
-grade).
+functional cycle is supported at this grade (*Vaquita-DSU specification*,
+section The 1 GHz grade).
 
 ==================================================  ==============  ==============
 Clock figure of the grade's top (ps)                Slow corner     Fast corner
 ==================================================  ==============  ==============
-mean ``clk`` arrival at the column's registers      466.0           294.0
-``clk`` at the twelve tile clock pins               282.9 to 292.5  162.9 to 170.2
-``cfg_clk`` at its registers (rising edge)          183.5 to 214.4
+mean ``clk`` arrival at the column's registers      447.7           286.4
+``clk`` at the twelve tile clock pins               257.8 to 271.4  146.9 to 155.8
+``cfg_clk`` at its registers (rising edge)          187.7 to 222.6  122.9 to 144.8
 inside a tile, clock pin to registers               178.4 to 223.5
 ==================================================  ==============  ==============
 
@@ -610,14 +590,11 @@ The first two rows come from ``reports/clock_tiles.rpt`` of the grade top's
 ``finish`` stage, the third from its ``reports/clock.rpt``, and the last from
 the grade tile's ``reports/clock.rpt``, all with extracted wires.
 
-In the grade's whole sign-off runs (run "1 GHz record"), the worst port path
-meets its budget with +61.5 ps of setup at SS (``res2_ready`` into the reorder
-buffer's output word) and +8.2 ps of hold at FF, and with +62.6 ps and
-+9.5 ps in flat timing. The static drops at TT are 0.39% (VDD) and 0.32%
-(VSS) in the tile, 1.37% and 1.89% at the top, and 1.76% and 2.22% for both
-together, against 1.0%, 2.0% and 3%. The workload draws 131.0 mW at TT: the
-twelve tiles 72.5 mW, the four SRAMs 39.0 mW with the 16 mW allowance for
-analysis, and the top's own cells 19.6 mW.
+In run "1.5 record" the grade's worst port path meets its budget with
++60.5 ps of setup at SS (``res0_ready`` into the reorder buffer's output word)
+and +11.0 ps of hold at FF (``req3_data[1]`` into the request queue). The
+static drops at TT are 0.39% (VDD) and 0.32% (VSS) in the tile (run "1 GHz
+record"), and 1.37% and 1.89% at the top, against 1.0% and 2.0%.
 
 Spare cells
 ~~~~~~~~~~~
@@ -630,51 +607,21 @@ group low. The outputs are open. A group holds two ``NAND2x1``, two
 2-input mux with one of the group's inverters on its select. Fourteen groups
 also hold an ``SDFHx1`` scan flop on the clock leaf beside it (``cfg_clk`` in
 the register block, ``clk`` elsewhere). Its SI, SE and D are tied low, so it
-stores 0 (``QN`` at 1) from the first edge on. The spare flops are on no scan chain. All cells
-are ``_R`` flavour. The table lists each group's extent in the finished
-layout of the grade's development build, and is written from its DEF by
-``make grade-spare-table``.
+stores 0 (``QN`` at 1) from the first edge on. The spare flops are on no
+scan chain. All cells are ``_R`` flavour, and all 422 are unused. The table
+lists each group's extent in the finished layout of "1.5 record", and is
+written from its DEF by ``make grade-spare-table``.
 
 .. include:: spares.rst
-
-The grade's ECO'd top of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.4 adds ``SINGLE_ISSUE`` (``ISSUE_SHARE`` bit 16) to the grade's top
-by a metal-only ECO, and the ECO'd top is the grade's block from then on, in
-``build/1ghz/handoff/vaquita_dsu_single_issue/`` (``make
-grade-handoff-single-issue``), with the same files as the base's folder. Its
-cells, their places, the fill, the pins, the outline and the clock tree are
-release 1.3's, as sign-off's frozen check confirms, and its wires differ on
-M1 to M7 only. Software uses the bit to cap the issue rate
-(*Vaquita-DSU interface*, section Register port). The tiles, their views and
-every figure of the grade above hold for it, except these, from the run
-record ``runs/2026-12-22-eco-single-issue.rst``:
-
-- Setup +60.1 ps at SS and hold +7.6 ps at FF in sign-off, against +61.5 ps
-  and +8.2 ps for release 1.3, with the worst paths at the core ports as
-  before. The ECO's own paths have +50.9 ps of setup and +35.1 ps of hold in
-  the flow's timing.
-- ``cfg_wdata[16]``, unread before, is now read. Its 278 um of wire from the
-  west pin to the register block on M6 and M7 loads the port with 32.9 fF,
-  and its slew at the far end is 144 ps at SS.
-- The used spare flops ``spare_regs_0_flop``, ``spare_regs_1_flop`` and
-  ``spare_scheduler_0_flop`` hold the register bit, the hold bit and the core
-  copy. They keep their names and tied SI and SE and are on no scan chain,
-  because chaining them would change the base's scan connections and the
-  chain file. The chain file of the ECO'd top equals the base's.
-- 20 of the 422 spares are in use. The table above gives the spares used and
-  left in each group, and below by kind: 11 flops, 47 AO22, 96 inverters, 98
-  NOR2, 100 NAND2 and 50 buffers are left.
 
 Known limits and open items
 ---------------------------
 
-Nothing is open in sign-off: ``make signoff`` from a clean checkout of
-``2ffdb92`` ended ``SIGNOFF PASS`` for the tile, the base top and the ECO'd
-top with the release bars, and every own check passed
-(``runs/2026-12-21-clean-signoff-1.2.rst``). The limits
-that remain are these:
+In run "1.5 record" the whole sign-off ended ``SIGNOFF PASS`` for the
+900 MHz tile and top and for the grade's tile, and every own check of the
+900 MHz line passed. These runs checked the layouts of the development build
+and were made without the release bars. The whole sign-off of the grade's top
+and the own checks of the grade are open. The limits that remain are these:
 
 - The reorder SRAM is the kit's ``fakeregfile_128x64``, with a typical timing
   view only and no layout. Paths through it are estimates, and its cells in
@@ -686,6 +633,10 @@ that remain are these:
   judge at either level, and the top's LEF carries no antenna figures.
 - A change of ``scan_en`` at the functional period is not signed off (see
   Scan), and the 1 GHz grade does not support one (see The 1 GHz grade).
+- A lone core that sends binary64 requests back to back sees 42 cycles on
+  every element only while all of them are computed. With special operands
+  mixed into its stream, later elements can take longer (*Vaquita-DSU
+  interface*, section Latency).
 - The flat timing did not run the TT corner, minimum pulse width, the slew,
   capacitance and fanout limits, or crosstalk.
 - DRC is judged without the rules that stock ASAP7 blocks also break, and
@@ -693,11 +644,10 @@ that remain are these:
   205 of the top's 1,024).
 - The top's nets that cross the tiles are no longer buffered against
   crosstalk, and no tool here measures crosstalk noise or the delay that it
-  adds (``runs/2026-12-21-top-buffer-recovery.rst``).
+  adds (run record *Buffers and area of the routed top*).
 - The project's own floorplan check does not catch overlapping macros, which
-  sign-off's placement check does (``runs/2026-12-21-own-check-failures.rst``).
-- The equivalence check of the ECO'd top against the patched RTL renames one
-  register in its copy of the layout netlist, because the patched RTL's
-  synthesis named that register's flop otherwise (see ``tools/README.rst``).
-  Sign-off's own equivalence and RTL checks of the ECO'd top need no such
-  map.
+  sign-off's placement check does (run record *Own checks on bad inputs*).
+- The grade's worst port path, ``res0_ready`` into the reorder buffer's
+  output words, carries two hold buffers.
+- The grade's top has a VSS drop of 1.89% of its 2.0%, with the power grid of
+  the 900 MHz line.
