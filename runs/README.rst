@@ -865,14 +865,49 @@ of global routing and DRC the router's markers. Each stage's reports are in
      - 0
      - 7,850.4 um2 1 GHz ECO'd top
      - ``make signoff`` from a fresh clone in 138 minutes on an idle machine: all six configurations SIGNOFF PASS with the release bars, the lock and record checks passing in each, every own check passes, nothing pending; both lines' files equal their releases' sums; signs release 1.4 off (``2026-12-22-clean-signoff-1.4.rst``)
+   * - 1.5 first build
+     - 2026-12-23
+     - 9c788c3
+     - both tops, mended RTL
+     - finish, sign-off slack
+     - +116.6 (900 MHz), +60.5 (1 GHz)
+     - 0
+     - +11.1, +11.0
+     - 0
+     - 0
+     - 7,832.3 um2, 7,938.0 um2
+     - both tops built again from synthesis on the patched copies, about two minutes each (flow +115.2 and +52.8 ps at finish); tiles equal to their releases' sums; crossings, structure, rtl and equiv passed on both (``2026-12-23-top-fixes.rst``)
+   * - 1.5 record
+     - 2026-12-23
+     - 55c7335 (900 MHz), e90ab33 (1 GHz)
+     - both lines, four configurations
+     - sign-off
+     - +80.9 (tile), +116.6 (top), +38.1 (1 GHz tile), +60.5 (1 GHz top)
+     - 0
+     - +9.2, +11.1, +9.3, +11.0
+     - 0
+     - 0
+     - 7,832.3 um2 top, 7,938.0 um2 1 GHz top
+     - whole runs with ``--record``, one at a time on 12 cores: all four SIGNOFF PASS; the first tile run failed its bench build (tile RTL from ``rtl/`` against the patched top) and the first grade tile run its design check (14 bench runs, at most 12), both mended before the runs that passed
+   * - CI, release 1.5
+     - 2026-12-23
+     - e90ab33
+     - tile and top, both lines
+     - gpl (tiles), synthesis (tops)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``.ci/run`` from a fresh clone with an empty HOME, beside the grade top's whole sign-off on 12 cores: 19 passed, 0 failed, in 21 min 27 s
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``
 come from the runs "tile final" and "top final", ``doc/images/dsu_tile_routed.png``
-from "narrow tile" and ``doc/images/vaquita_dsu_routed.png`` from the ECO'd
-top of "clean sign-off 4". ``doc/images/eco_column.png`` shows the column of the ECO'd top of
-"ECO record", with the cells that the ECO added highlighted, and
-``doc/images/vaquita_dsu_1ghz_routed.png`` the 1 GHz grade's top of "1 GHz
-top 6", which "1 GHz record" signed off. ``doc/images/vaquita_dsu_1ghz_eco_nets.png``
+from "narrow tile", and ``doc/images/vaquita_dsu_routed.png`` and
+``doc/images/vaquita_dsu_1ghz_routed.png`` show the two tops of "1.5
+record", drawn at 1,600 pixels. ``doc/images/eco_column.png`` shows the column of the ECO'd top of
+"ECO record", with the cells that the ECO added highlighted, and ``doc/images/vaquita_dsu_1ghz_eco_nets.png``
 shows the grade's ECO'd top of "ECO single issue" with the ECO's nets and
 spares highlighted.
