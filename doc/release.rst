@@ -8,6 +8,88 @@ was signed off by one ``make signoff`` from a clean checkout of its commit, in
 which every level ended ``SIGNOFF PASS`` with the release bars and every own
 check passed.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``ac62a78``, signed off by run "clean sign-off 7"
+(``runs/2026-12-23-clean-signoff-1.5.rst``). It mends three faults of the top's RTL, in both
+lines (*Vaquita-DSU design review*, rows F1 to F3):
+
+- The tile choice's first class asked for six free entries, an idle engine
+  only at three engines. At four, a lone core's stream of binary64 divides
+  mixed with 0/x took 59 cycles an element against the limit of 44. The
+  class is now a tile that holds fewer elements than it has engines.
+- A write made while the core domain was in reset could miss the first
+  settings that the core domain took, so disabled tiles got work, and in the
+  grade ``SINGLE_ISSUE`` was not in force, for about 15 cycles after the
+  ports opened. The core side now answers its first transfer after a reset
+  without taking it. Release 1.4's known limit for this is gone.
+- With three cores at equal shares the round's last turn left the second
+  issue port idle, and the block returned 1.501 results a cycle. The second
+  pick now opens the next round, and three cores get 1.654.
+
+What changed, and how:
+
+- The RTL and bench changes are patches in ``eco/top_fixes/``, over release
+  1.2's patches in the 900 MHz line and over release 1.4's in the grade. The
+  latency run ends with the tile-choice stream, the core_reset run with
+  settings written during a core reset, and the workload run measures three
+  cores as well as four and reports the smaller rate. Each new test fails on
+  the released RTL of both lines.
+- Both tops are built again from synthesis on their patched copies
+  (``eco/sources.mk``), with the flow, floorplan, grid, pins and constraints
+  unchanged, instead of by a third ECO. The blocks hand off in
+  ``build/handoff/vaquita_dsu/`` and ``build/1ghz/handoff/vaquita_dsu/``.
+  The grade's top holds its 422 spare cells again, all unused.
+- Each line's tile is its release's, byte for byte, which ``make
+  check-release-sums`` checks against the tile's entries of
+  ``signoff/release_1.2.sha256`` and ``signoff/release_1.3_1ghz.sha256``.
+- ``signoff/vaquita_dsu.toml`` and ``signoff/vaquita_dsu_1ghz.toml`` sign off
+  the new tops. The tile configurations read the mended top's copy, so the
+  tiles are tested in it. ``make signoff`` runs four configurations.
+- The ECO stages, configurations and design files of releases 1.2 and 1.4
+  stay in the tree outside the build and CI. They run at commit ``4dc0e02``.
+
+Figures of release 1.5 against the blocks of releases 1.2 and 1.4, each from
+its clean run, except the rows for three cores and the lone-core stream,
+which this release's bench measured on the released RTL
+(``runs/2026-12-23-top-fixes.rst``). The tiles' figures are unchanged.
+
+=============================================  ===========  ==============  ==============  ==============  ==============
+Figure                                         Limit        1.2, 900 MHz    1.5, 900 MHz    1.4, 1 GHz      1.5, 1 GHz
+=============================================  ===========  ==============  ==============  ==============  ==============
+top setup at SS, hold at FF (ps)               no miss      +113.6, +11.7   +116.6, +11.1   +60.1, +7.6     +60.5, +11.0
+flat timing setup at SS, hold at FF (ps)       no miss      +80.9, +9.2     +80.9, +4.9     +38.1, +9.3     +38.1, +5.9
+binary64 results a cycle, four cores           1.6          1.655           1.655           1.655           1.655
+binary64 results a cycle, three cores          1.6          1.501           1.654           1.501           1.654
+lone-core divide and 0/x stream, latency       44           59              42              59              42
+binary64 latency, no contention                44           42              42              42              42
+top's own cells after synthesis                60,000       29,964          29,909          29,715          29,771
+top's routed cell area (um2)                                7,916.4         7,832.3         7,850.4         7,938.0
+top wire length (um)                                        835,773         824,718         799,798         808,833
+static IR drop, top (VDD, VSS)                 2.0%         1.17%, 1.76%    1.17%, 1.76%    1.37%, 1.89%    1.37%, 1.89%
+static IR drop, tile plus top (VDD, VSS)       3% a rail    1.42%, 2.04%    1.42%, 2.04%    1.76%, 2.22%    1.76%, 2.21%
+SLVT share of the top's cells                  32%          2.2%            0.9%            4.5%            2.9%
+workload power at TT, block (mW)                            115.96          116.50          131.03          132.48
+spare cells used, left                                                                      20, 402         0, 422
+=============================================  ===========  ==============  ==============  ==============  ==============
+
+Known limits: the lists of the earlier releases below still hold, but for
+release 1.4's limits on a write during a core reset and on the used spare
+flops, which are gone, and for these:
+
+- One core alone at one request a cycle keeps the 44-cycle bound only with
+  computed elements. With special operands mixed in, later elements can take
+  longer (*Vaquita-DSU interface*, section Latency).
+- The sustained rate holds for two or more cores at equal shares. With
+  unequal shares a core can be left issuing alone, and the rate can be lower.
+- The workload run, whose activity gives power, now includes the three-core
+  measurement, so the power figures rest on a longer, mixed window. The
+  grade's capped power (``SINGLE_ISSUE`` at 1) was not measured again.
+- A write in the first few ``cfg_clk`` cycles of a core reset is not aimed at
+  by any run, and the grade's older core_reset loop still judges such a
+  write only once ``STATUS`` bit 1 has fallen.
+
 Release 1.4
 -----------
 

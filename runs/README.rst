@@ -901,6 +901,18 @@ of global routing and DRC the router's markers. Each stage's reports are in
      -
      -
      - ``.ci/run`` from a fresh clone with an empty HOME, beside the grade top's whole sign-off on 12 cores: 19 passed, 0 failed, in 21 min 27 s
+   * - clean sign-off 7
+     - 2026-12-23
+     - ac62a78
+     - both lines, four configurations
+     - sign-off
+     - +80.9 (tile), +116.6 (top), +38.1 (1 GHz tile), +60.5 (1 GHz top)
+     - 0
+     - +9.2, +11.1, +9.3, +11.0
+     - 0
+     - 0
+     - 7,832.3 um2 top, 7,938.0 um2 1 GHz top
+     - ``make signoff`` from a fresh clone in 91 minutes on an idle machine: all four configurations SIGNOFF PASS with the release bars, the lock and record checks passing in each, every own check passes, nothing pending; both tiles equal their releases' sums, both tops byte-identical to "1.5 record"; signs release 1.5 off (``2026-12-23-clean-signoff-1.5.rst``)
 
 The counts by unit at both levels are in ``cells-by-unit.rst``. The pictures
 ``doc/images/dsu_tile_placed.png`` and ``doc/images/vaquita_dsu_placed.png``

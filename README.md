@@ -8,7 +8,7 @@ through a reorder SRAM for that core. Results are bit-exact IEEE 754 in the
 five RISC-V rounding modes. It is built in the ASAP7 PDK for 900 MHz at the
 slow corner, and in a second speed grade for 1 GHz.
 
-![The routed top of release 1.2: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
+![The routed top of release 1.5: twelve tiles in two rows, the control column with its four SRAMs in the middle, and the clock trunk along the row channel](doc/images/vaquita_dsu_routed.png)
 
 The design is described in [doc/spec.rst](doc/spec.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its integration in
@@ -16,261 +16,105 @@ registers in [doc/interface.rst](doc/interface.rst), its integration in
 [doc/design_review.rst](doc/design_review.rst), and its releases in
 [doc/release.rst](doc/release.rst).
 
-## Release 1.4: single issue on the 1 GHz grade
+## Status: release 1.5
 
-Release 1.4 is commit `0fe7897`. It adds `SINGLE_ISSUE`, bit 16 of
-`ISSUE_SHARE`, to the 1 GHz grade: at 1 the scheduler issues one element a
-cycle at most, which caps the block's rate and power
-([doc/interface.rst](doc/interface.rst)). The bit is added to the grade's
-routed top of release 1.3 by a metal-only ECO on its spare cells: the RTL
-and bench changes are patches in `eco/single_issue/`, and the ECO is a
-scripted stage on the rebuilt 1.3 database (`flow/eco/spare_*.tcl`), which
-make first holds to `signoff/release_1.3_1ghz.sha256`. It connects 20 spares
-and routes the changed nets, with no cell added, removed, moved or resized
-([runs/2026-12-22-eco-single-issue.rst](runs/2026-12-22-eco-single-issue.rst),
-picture [doc/images/vaquita_dsu_1ghz_eco_nets.png](doc/images/vaquita_dsu_1ghz_eco_nets.png)).
-The grade's block is now the ECO'd top, in
-`build/1ghz/handoff/vaquita_dsu_single_issue/` (`make
-grade-handoff-single-issue`), signed off by `signoff/vaquita_dsu_1ghz_eco.toml`.
-The 900 MHz line is release 1.2's and the grade's tile and base top release
-1.3's, byte for byte.
+Release 1.5 is commit `ac62a78`. Each line is a tile and a top. The 900
+MHz line implements release 1.2's function (`TILE_BUSY`), and the 1 GHz grade
+adds release 1.4's `SINGLE_ISSUE` (bit 16 of `ISSUE_SHARE`). Release 1.5
+mends three faults of the top's RTL in both lines: the tile choice at four
+engines, the last turn of a scheduler round, and settings written during a
+core-domain reset ([doc/design_review.rst](doc/design_review.rst), rows F1 to
+F3, and [runs/2026-12-23-top-fixes.rst](runs/2026-12-23-top-fixes.rst)).
+`rtl/` and `tb/` stay as frozen, and every change since is a patch in `eco/`,
+which make applies to a copy under `build/`. Both tops are built again from
+synthesis on their patched copies, and hand off in `build/handoff/vaquita_dsu/`
+and `build/1ghz/handoff/vaquita_dsu/`. Each line's tile is its release's byte
+for byte, which `make check-release-sums` checks against
+`signoff/release_1.2.sha256` and `signoff/release_1.3_1ghz.sha256`.
 
-**All six configurations are signed off from a clean build.** One `make
-signoff` from a fresh clone of `0fe7897`, with the locked copy in place,
-`build/` linked to an empty folder and the machine to itself, found the 900
-MHz line's 45 files equal to release 1.2's and the grade's 31 equal to
-release 1.3's, and ended `SIGNOFF PASS` at all six configurations (the tile,
-the base top and the ECO'd top of the 900 MHz line; the grade's tile, top
-and ECO'd top) with the release bars, the lock and record checks passing in
-each. Every own check passed, and [signoff/pending](signoff/pending) is
-empty. The run took 138 minutes (run "clean sign-off 6",
-[runs/2026-12-22-clean-signoff-1.4.rst](runs/2026-12-22-clean-signoff-1.4.rst)),
-and its grade ECO'd top was byte-identical to the development build's. The
-commits after `0fe7897` change only documents and run records. CI
-(`.ci/run`, 20 steps) passed on an idle machine from a fresh clone of
-`d43f8b0` in 24 min 52 s. The figures below come from the clean run, the
-capped power from the development run "ECO single issue".
+**Both lines are signed off from a clean build.** One `make signoff
+THREADS=8 SIGNOFF_CORES=14` from a fresh clone of `ac62a78`, with the locked
+copy in place, `build/` linked to an empty folder and the machine to itself,
+found each line's tile equal to its release's sums and ended `SIGNOFF PASS`
+at all four configurations (the tile and the top of each line) with the
+release bars, the lock and record checks passing in each. Every own check
+passed, and [signoff/pending](signoff/pending) is empty. The run took
+91 minutes (run "clean sign-off 7",
+[runs/2026-12-23-clean-signoff-1.5.rst](runs/2026-12-23-clean-signoff-1.5.rst)),
+and both tops' finish DEF and GDS were byte-identical to the development
+build of run "1.5 record". The commits after `ac62a78` change only documents,
+run records and the pictures. The figures below come from the clean run.
 
-| Target | Limit or goal | 1 GHz grade top, release 1.3 | 1 GHz grade ECO'd top, release 1.4 |
+| Target | Limit | 900 MHz line | 1 GHz grade |
 |---|---|---|---|
-| core clock, every corner and mode | 1.000 ns | +61.5 ps setup (SS), +8.2 ps hold (FF) | +60.1 ps setup (SS), +7.6 ps hold (FF) |
-| flat timing across the hierarchy | no negative slack | +38.1 ps setup (SS), +9.3 ps hold (FF) | +38.1 ps setup (SS), +9.3 ps hold (FF) |
-| cells added, removed, moved, resized by the ECO | 0 each | | 0, 0, 0, 0 (45 nets rerouted) |
-| sustained binary64 results a cycle, bit at 0 | 1.6 | 1.655 | 1.655 |
-| binary64 results a cycle, bit at 1 | 0.95 to 1.0 | (no field) | 1.000 |
+| core clock, every corner and mode | 1.111 ns; 1.000 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +116.6 ps, +11.1 ps | tile +38.1 ps, +9.3 ps; top +60.5 ps, +11.0 ps |
+| flat timing across the hierarchy | no negative slack | +80.9 ps setup (inside a tile), +4.9 ps hold (`req1_data[0]` at FF) | +38.1 ps setup (inside a tile), +5.9 ps hold (`scan_in[2]` into a tile at FF) |
 | binary64 latency, no contention | 44 cycles | 42 cycles | 42 cycles |
-| static IR drop, top and both levels | 2.0%, 3% | VSS 1.89%, 2.22% | VSS 1.89%, 2.22% |
-| SLVT share of the top's cells | 32% | 4.5% | 4.5% |
-| workload power at TT, block | | 131.0 mW | 131.0 mW; 127.0 mW with the bit at 1 |
-| spare cells left | | 422 | 402 (11 flops) |
+| sustained binary64 results a cycle, four and three cores | 1.6 | 1.655, 1.654 | 1.655, 1.654 |
+| binary64 results a cycle with `SINGLE_ISSUE` at 1 | 0.95 to 1.0 | (no field) | 1.000 |
+| tile utilization | 54% | 54.7% routed | 54.9% |
+| channels between partitions | 10 um | 8.62 um | 8.62 um |
+| SLVT share of cells, tile and top | 32% | 6.0%, 0.9% | 1.1%, 2.9% |
+| static IR drop, tile (VDD, VSS) | 1.0% | 0.26%, 0.28% | 0.39%, 0.32% |
+| static IR drop, top (VDD, VSS) | 2.0% | 1.17%, 1.76% | 1.37%, 1.89% |
+| static IR drop, tile plus top (VDD, VSS) | 3% a rail | 1.42%, 2.04% | 1.76%, 2.21% |
+| operand file share of tile cell area, and its timing exceptions | 35%, none | 25.6%, none | 25.5%, none |
+| tile cells after synthesis | 34,400 (planned 17,200; estimate 26,000) | 17,151 (`ENGINES` = 4) | 17,221 |
+| top's own cells after synthesis | 60,000 (planned 30,000; estimate 15,000) | 29,909 | 29,771 |
+| tile and top die area | 6,010 um2, 102,200 um2 | 6,009.3 um2 (79.488 x 75.6 um), 102,195.3 um2 (639.36 x 159.84 um) | the same |
+| mutants caught, all and control | 85%, 70% | tile 28 of 30, 16 of 20; top 27 of 30, 18 of 20 | tile 29 of 30, 16 of 20; top 27 of 30, 18 of 20 |
+| line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.69% | tile 100%, 100%; top 99.75%, 99.69% |
+| DRC beyond a stock block's rules | none | none, on the windows that sign-off drew (36 of 64 in the tile, 205 of 1,024 at the top) | the same |
+| workload power at TT, block | | 116.5 mW | 132.5 mW |
+| spare cells in the top | | none | 422 in 51 groups, 14 of them flops, none used |
 
-The capped power counts each tile at its fixed 6.1 mW from the tile's own
-sign-off, so it shows only the top's own saving (19.6 to 15.6 mW); the tiles'
-power at the capped rate is not measured. The three spare flops that the ECO
-uses stay off the scan chains. `cfg_wdata[16]`, newly read, runs 278 um on M6
-and M7 to the register block, with a spare BUFx4 as its port buffer at the
-far end (32.9 fF, 144 ps slew at SS). The limits of release 1.3 below still
-hold.
+Known limits, each stated in [doc/release.rst](doc/release.rst) or
+[doc/integration.rst](doc/integration.rst):
 
-## Release 1.3: the 1 GHz grade
+- The reorder SRAM is the kit's `fakeregfile_128x64`, whose timing view is
+  typical only and whose layout is empty. Paths through it are estimates, and
+  its layout must be supplied before the GDS can be manufactured. Power and
+  IR drop rest on the workload's activity without cell delays and are
+  estimates too.
+- Sign-off's antenna check reports N/A, because the kit's LEFs carry no
+  antenna rules, and its DRC ran on the windows that it drew. No tool here
+  measures crosstalk, and the top's nets that cross the tiles are not
+  buffered against it.
+- Sign-off times no change of `scan_en` at any period, because both modes
+  hold it by case analysis. Only the flows time it. The chip must switch it
+  with the clocks at the shift period or stopped.
+- One core alone at one request a cycle keeps the 44-cycle bound only with
+  computed elements, and the sustained rate holds for two or more cores at
+  equal shares ([doc/interface.rst](doc/interface.rst)).
+- The west-edge pins (register port, clocks, resets, scan) are placed by the
+  pin placer within the row channel's window, so their order follows the
+  netlist. They moved in release 1.5, whose LEF the chip must take. The core
+  ports' pins are placed by name and did not move.
+- The grade's top VSS drop is 1.89% of its 2.0%, and the grade's capped power
+  (`SINGLE_ISSUE` at 1) was not measured again for release 1.5.
+- Mutants that survive: six in the 900 MHz tile, five in the grade's tile
+  and five in each top, each one that
+  [runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst) argues changes
+  no port output or only a free order. That reasoning is backed by
+  simulation, not by proof. The output-queue checker runs in `make top-bench`
+  and in the proof, not in the sign-off bench, which may not reach inside the
+  design. The floorplan check does not catch overlapping macros, which
+  sign-off's placement check does.
+- A write in the first few `cfg_clk` cycles of a core reset is not aimed at
+  by any bench run.
 
-Release 1.3 is commit `41b63c7`. It adds a second speed grade: release 1.2's
-function, `TILE_BUSY` included, implemented again with `clk` at 1.000 ns at
-SS and every other limit as specified. The grade is built by
-`make grade-TARGET` into `build/1ghz/`, from the RTL and bench with the
-patches of `eco/` applied, its own constraint files
-(`constraints/*_1ghz*.sdc`), its own settings (`flow/*/settings_1ghz.tcl`) and
-its own sign-off configurations (`signoff/dsu_tile_1ghz.toml`,
-`signoff/vaquita_dsu_1ghz.toml`), and hands off in `build/1ghz/handoff/`. The
-grade's top has 422 spare cells for metal-only fixes. The 900 MHz line is
-release 1.2's byte for byte and still hands off in `build/handoff/` (the
-ECO'd top in `build/handoff/vaquita_dsu_eco/`); `make check-release-sums`
-checks that against `signoff/release_1.2.sha256`
-([runs/2026-12-22-grade-1ghz.rst](runs/2026-12-22-grade-1ghz.rst)).
+## Earlier releases
 
-**Both lines are signed off from a clean build.** One `make signoff` from a
-fresh clone of `41b63c7`, with the locked copy in place and `build/` linked
-to an empty folder, built both lines, found the 900 MHz line's 45 files equal
-to release 1.2's, and ended `SIGNOFF PASS` at all five configurations (the
-tile, the base top, the ECO'd top, the grade's tile and the grade's top) with
-the release bars, the lock check passing in each. Every own check of each
-passed, and [signoff/pending](signoff/pending) is empty. The run took 300
-minutes (run "clean sign-off 5",
-[runs/2026-12-22-clean-signoff-1.3.rst](runs/2026-12-22-clean-signoff-1.3.rst)).
-The commits after `41b63c7` change only documents and run records, which the
-sign-off does not read. The grade's figures below come from that run.
-
-| Target | Limit | 1 GHz grade, release 1.3 |
-|---|---|---|
-| core clock, every corner and mode | 1.000 ns | tile +38.1 ps setup (SS), +9.3 ps hold (FF); top +61.5 ps setup (SS), +8.2 ps hold (FF) |
-| flat timing across the hierarchy | no negative slack | +38.1 ps setup (SS), +9.3 ps hold (FF); port paths +62.6 ps, +9.5 ps |
-| binary64 latency, no contention | 44 cycles | 42 cycles at 1.000 ns |
-| sustained binary64 results a cycle | 1.6 | 1.655 at 1.000 ns |
-| tile utilization | 54% | 54.9% after the clock tree |
-| SLVT share of cells | 32% | tile 1.1%, top 4.5% |
-| static IR drop, tile, top, both | 1.0%, 2.0%, 3% | VDD 0.39%, 1.37%, 1.76%; VSS 0.32%, 1.89%, 2.22% |
-| operand file share of tile cell area | 35% | 25.5% |
-| spare cells in the top | about 1% | 422 in 51 groups, 14 of them flops, off the scan chains |
-| workload power at TT, block | | 131.0 mW |
-
-The grade does not support a change of `scan_en` within a functional cycle:
-the top cannot bring it to the far tiles' clock gates in time at 1.000 ns, so
-its flows time it from the clock edge, and sign-off times it only at the
-10 ns shift period, as for the 900 MHz line. The grade's worst port path
-(`res2_ready` into the reorder buffer's output words) still carries hold
-buffers that its clock skew at FF asks for. The top's VSS drop is 1.89% of its
-2.0%. While the grade was built, the finished top's equivalence check found
-that the clock tree script could hang an SRAM's clock on a gated leaf; the
-script now takes only free `clk` leaves, and the 900 MHz line, whose SRAMs
-were on free leaves, is unchanged.
-
-## Release 1.2
-
-Release 1.2 is commit `2ffdb92`. It adds one read-only register, `TILE_BUSY`
-at `0x10`, which shows the tiles that still hold elements, so that software
-can drain a tile that it has disabled ([doc/interface.rst](doc/interface.rst)).
-It is added by a functional ECO on the routed top of release 1.1: the RTL and
-bench changes are patches in `eco/`, which make applies to copies, and the
-ECO is a scripted stage on the finished 1.1 database (`flow/eco/`), with its
-own sign-off configuration, `signoff/vaquita_dsu_eco.toml`
-([runs/2026-12-21-eco-tile-busy.rst](runs/2026-12-21-eco-tile-busy.rst)). The
-block handed off is the ECO'd top, in `build/handoff/vaquita_dsu_eco/`.
-`rtl/`, `tb/` and the flow of both levels are as released in 1.1.
-
-Release 1.2 was signed off by one `make signoff` from a clean checkout of
-`2ffdb92`, with `build/` linked to an empty folder (run "clean sign-off 4",
-[runs/2026-12-21-clean-signoff-1.2.rst](runs/2026-12-21-clean-signoff-1.2.rst)).
-The tile, the base top and the ECO'd top each ended `SIGNOFF PASS` with the
-release bars, every own check passed on the finished tile and on both tops,
-and nothing is open: [signoff/pending](signoff/pending) is empty. The lock
-check was not applicable in that run's tile and base top sign-off, because
-the locked copy was not yet in place when they started, and passed in the
-ECO'd top's run and in a lock-only run of each configuration on the same
-clone. The run took 182 minutes. The tile's views and the base top's
-DEF and GDS are byte-identical to those of a build of release 1.1's commit,
-and so is the ECO'd top's LEF. The commits after `2ffdb92` change only
-documents, run records and the picture above, which the sign-off does not
-read.
-
-The ECO adds 197 cells (36 flops) and removes 17, moves none of the base's,
-and leaves the top's slack, power and IR drop as they were.
-
-**The tile, the base top and the ECO'd top are signed off from a clean
-build.** The limits are the corrected ones: planned sizes of 17,200 tile cells
-and 30,000 top cells, whose ceilings are twice that, 1.6 binary64 results a
-cycle, and each level's die area held to its outline at RTL freeze.
-
-Sign-off's antenna check reports N/A at every level, because the kit's
-technology LEF and cell LEFs carry no antenna rules, so there is nothing that
-it could judge. The reorder SRAM is the kit's `fakeregfile_128x64`, whose
-timing view is typical only and whose layout is empty. Paths through it, in
-sign-off and in the top's Liberty, are estimates, and its layout must be
-supplied before the GDS can be manufactured. Power and IR drop rest on the
-workload's activity without cell delays and are estimates. The other known
-limits are listed in [doc/release.rst](doc/release.rst) and
-[doc/integration.rst](doc/integration.rst).
-
-**RTL freeze.** The RTL in `rtl/` is frozen as of commit `c99cb66`, the last
-commit that changed it. Coverage is part of CI from then on. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
-
-Every figure below comes from the clean run of `2ffdb92` (release 1.2) unless
-its source names another run. The top's figures are the ECO'd top's, and the
-tile's equal release 1.1's, since the tile is byte-identical.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock, every corner and mode | 1.111 ns | tile +80.9 ps setup (SS), +9.2 ps hold (FF); top +113.6 ps setup (SS), +11.7 ps hold (FF) | sign-off |
-| flat timing across the hierarchy | no negative slack | +80.9 ps setup (SS), +9.2 ps hold (FF), both modes, both inside a tile | `make check-flat-timing`, `make eco-own-checks` |
-| binary64 latency, no contention | 44 cycles | 42 cycles | bench `+test=latency` |
-| sustained binary64 results a cycle | 1.6 (0.4 a cycle for each of four engines) | 1.655 | bench `+test=workload` |
-| tile utilization | 54% | 54.7% routed | `make check-floorplan-tile-final` |
-| channels between partitions | 10 um | 8.62 um | `make check-floorplan-top-final` |
-| SLVT share of cells | 32% | tile 6.0%, top 2.2% | `make check-slvt-tile`, `make eco-own-checks` |
-| static IR drop, tile | 1.0% | VDD 0.25%, VSS 0.28% | sign-off, fed at the top's M6 crossings |
-| static IR drop, top | 2.0% | VDD 1.17%, VSS 1.76% | sign-off |
-| static IR drop, tile plus top | 3% a rail | VDD 1.42%, VSS 2.04% | `make check-ir-total`, `make eco-own-checks` |
-| operand file share of tile cell area | 35% | 25.6% routed | `make check-opfile-area` |
-| timing exceptions on operand-file paths | none | none | `make check-opfile-exceptions` |
-| tile cells after synthesis | 34,400 (planned 17,200; estimate 26,000) | 17,151 (`ENGINES` = 4) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
-| top's own cells after synthesis | 60,000 (planned 30,000; estimate 15,000) | 29,964 (29,731 before the ECO) | sign-off, [runs/cells-by-unit.rst](runs/cells-by-unit.rst) |
-| tile die area | 6,010 um2 | 6,009.3 um2 (79.488 x 75.6 um) | sign-off |
-| top die area | 102,200 um2 | 102,195.3 um2 (639.36 x 159.84 um) | sign-off |
-| mutants caught, all and control | 85%, 70% | tile 28 of 30, 16 of 20; top 27 of 30, 18 of 20 | sign-off |
-| line and branch coverage | 90% | tile 100%, 100%; top 99.75%, 99.69% | sign-off |
-| DRC beyond a stock block's rules | none | none, on the windows that sign-off drew (36 of 64 in the tile, 205 of 1,024 at the top) | sign-off |
-
-The ECO's own goals, in its sign-off configuration, are met (sign-off's
-frozen check):
-
-| Goal | Limit | Release 1.2 |
-|---|---|---|
-| cells added by the ECO | at most 400 | 197 (36 flops, 135 gates, 26 slew buffers) |
-| base cells moved | 0 | 0 |
-| cells removed, nets rerouted | | 17, 427 |
-
-The planned sizes were corrected from the trial synthesis with `ENGINES` at
-the top of its range, as the specification's Size section explains, and the
-specification's estimates stand beside them. The scan shift and chain order
-check passes through every chain of the finished tile, and of the finished
-base and ECO'd tops with their finished tiles, the four-state reset
-simulation passes on the RTL, the patched RTL and the netlists (no control
-output unknown after reset), and the output queue's bound of the reorder
-buffer is proven (`make reorder-proof`).
-
-Known weaknesses: no tool here measures crosstalk, and the top's nets that
-cross the tiles are no longer buffered against it
-([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
-The floorplan check does not catch overlapping macros,
-which sign-off's placement check does
-([runs/2026-12-21-own-check-failures.rst](runs/2026-12-21-own-check-failures.rst)).
-Six tile mutants (two of the general draw, four of the control draw) and five
-top mutants survive. The reasoning in
-[runs/2026-12-20-mutants.rst](runs/2026-12-20-mutants.rst) finds no port
-output that ten of them change, and one (`dsu_tile_ctrl.sv:101`) changes only
-which of two finished entries a tile returns first, which the interface
-leaves free. That reasoning is backed by simulation, not by proof. The
-output-queue checker runs in `make bench` and in the proof but not in the
-sign-off bench, whose design check forbids a bench that reaches inside the
-design. The equivalence check of the ECO'd top against the patched RTL
-renames one register in its copy of the layout netlist, because the patched
-RTL's synthesis named that register's flop otherwise (sign-off's own
-equivalence check needs no such map). A change of `scan_en` at the
-functional period is timed by the flow only, in the ECO's new cells as in
-the rest of the block.
-
-## Release 1.1
-
-Release 1.1 is commit `59e6163`, and its top is the base of release 1.2's
-ECO. It was signed off by one `make signoff` from
-a clean checkout of that commit, with `build/` linked to an empty folder: both
-levels to GDS and their hand-off views, the whole sign-off of the tile and
-then of the top, each with the release bars (`signoff run --release`, each
-with its own `--out`), the project's own checks and the count of the top's
-added cells. Both levels ended `SIGNOFF PASS`, every own check passed, and
-nothing is open: [signoff/pending](signoff/pending) is empty. The run took
-99 minutes and is recorded in
-[runs/2026-12-21-clean-signoff-1.1.rst](runs/2026-12-21-clean-signoff-1.1.rst).
-
-Release 1.1 keeps release 1.0's RTL, tile, die, column, channels, pin windows
-and power grid, and recovers area and power at the top: its routed top holds
-45% fewer buffers and inverters and 17% less cell area
-([runs/2026-12-21-top-buffer-recovery.rst](runs/2026-12-21-top-buffer-recovery.rst)).
-Its hand-off SDCs stand alone, and CI runs its steps side by side. Release 1.0
-is commit `170879d`, signed off the same way
-([runs/2026-12-21-clean-signoff.rst](runs/2026-12-21-clean-signoff.rst)), and
-still builds from that commit.
-
-Release 1.1's own goals for the top, set against release 1.0's clean run,
-are met (counted by `make count-top-buffers` and by sign-off):
-
-| Goal | Release 1.0 | Goal | Release 1.1 |
-|---|---|---|---|
-| buffers and inverters in the routed top | 27,764 | at most 18,500 | 15,343 |
-| top's routed cell area | 9,506.4 um2 | at most 8,555 um2 | 7,891.8 um2 |
-| workload power at TT, block | 117.8 mW | below 117.8 mW | 115.9 mW |
-| the top's own share (less tiles and SRAMs) | 19.4 mW | | 17.5 mW |
+Release 1.0 is commit `170879d`, 1.1 `59e6163`, 1.2 `2ffdb92`, 1.3 `41b63c7`
+and 1.4 `0fe7897`, each signed off from a clean build, and
+[doc/release.rst](doc/release.rst) gives what each changed and its figures.
+Releases 1.2 and 1.4 changed the routed tops by ECO. Their scripts stay in
+the tree but outside the build and CI: `eco/eco.mk`, `eco/bench.mk`,
+`eco/single_issue.mk`, `flow/eco/`, `signoff/vaquita_dsu_eco.toml`,
+`signoff/vaquita_dsu_1ghz_eco.toml` and their design files. They run at
+commit `4dc0e02`, where the Makefile still includes them. Their patches
+(`eco/rtl.patch`, `eco/tb.patch`, `eco/single_issue/`) are part of the
+build.
 
 ## Building and testing
 
@@ -279,35 +123,33 @@ OpenROAD-flow-scripts, which must be set in the environment. From a checkout,
 
     make handoff-tile handoff-top THREADS=4
 
-builds both levels to GDS and writes their hand-off views into
-`build/handoff/dsu_tile/` and `build/handoff/vaquita_dsu/` (about 10 minutes on
-four threads), and
+builds the 900 MHz line's tile and top to GDS and writes their hand-off views
+into `build/handoff/dsu_tile/` and `build/handoff/vaquita_dsu/`, and
+`make grade-handoff-tile grade-handoff-top` does the same for the 1 GHz grade
+in `build/1ghz/handoff/` (about seven minutes a line on four threads). Then
 
-    make signoff THREADS=8 SIGNOFF_CORES=8
+    make signoff THREADS=8 SIGNOFF_CORES=12
 
-does the same from a clean build folder, with the ECO'd top of release 1.2
-in `build/handoff/vaquita_dsu_eco/` and the 1 GHz grade in
-`build/1ghz/handoff/`, checks that the 900 MHz line's outputs are release
-1.2's byte for byte (`make check-release-sums`), and then runs the whole
-sign-off of the five configurations (the tile, the base top, the ECO'd top,
-the grade's tile and the grade's top) and the own checks of each. It took
-300 minutes in run "clean sign-off 5".
+does all of that from a clean build folder, checks each line's tile against
+its release's sums, runs the whole sign-off of the four configurations (each
+line's tile, then its top) and the own checks of each line. It took
+91 minutes in run "clean sign-off 7".
 
 The test command, which CI runs, is
 
     scripts/ci
 
-It runs the digit-selection and output-queue proofs, the function checks of the sign-off command
-at both levels (lock, design, bench, mutants and coverage), the tile's flow from
-synthesis through global placement, the equivalence check of that netlist
-against the RTL, the floorplan and scan check, and the early sign-off of both
-levels, and the same function checks of the ECO'd top of release 1.2 on the
-patched RTL and bench. For the 1 GHz grade it adds the lock, design and
-bench checks of both grade configurations (the bench at 1.000 ns), the
-grade's tile flow through global placement, and the early sign-off of the
-grade's tile and top. Steps that don't depend on each other run side by
-side, each on a fixed number of cores within `nproc`, and the test took
-17 min 32 s on 15 idle cores. It ends with a line `N passed, N failed` and the wall time.
+It makes the patched copies, then runs the digit-selection and output-queue
+proofs, the function checks of the sign-off command (lock, design and bench
+for all four configurations, with mutants and coverage for both tops and the
+900 MHz tile), each line's tile flow from synthesis through global placement,
+the equivalence check of that netlist against the RTL, the floorplan and scan
+check, and the early sign-off of both levels of both lines. Steps that don't
+depend on each other run side by side, each on a fixed number of cores within
+`nproc`. It ends with a line `N passed, N failed` and the wall time. On a
+fresh clone of `e90ab33`, beside a whole sign-off run on 12 of the 15 cores,
+its 19 steps passed in 21 min 27 s (run "CI, release 1.5"). The commits
+since then change only documents, run records and pictures.
 
 Other targets of the Makefile:
 
@@ -316,20 +158,17 @@ Other targets of the Makefile:
 | `make place-tile`, `make place-top` | each level from synthesis to placement |
 | `make abstract-tile` | the routed tile's LEF and Liberty views for the top |
 | `make model-check` | the reference model against the host's floating point |
-| `make bench` | every testbench run in Verilator |
-| `make equiv-tile`, `make equiv-top` | the layout netlist against the RTL |
+| `make top-sources`, `make top-bench` | the top's patched copy of the RTL, bench and model in `build/vaquita_dsu/top_src/`, and every run of its bench |
+| `make bench` | every run of the released bench on `rtl/` and `tb/` as frozen |
+| `make equiv-tile`, `make equiv-top`, `make equiv-top-final` | the layout netlist against the RTL it was synthesized from |
 | `make finish-tile handoff-tile`, `make finish-top handoff-top` | each level to GDS, and its hand-off views in `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC by mode, scan chains), read back together |
 | `make tile-ir-sources`, `make top-ir-sources` | the IR feed points of each level's sign-off, from the finished tile and the top's settings |
 | `make reorder-proof` | the proof of the reorder buffer's output-queue bound |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make count-top-buffers` | the cells that the top's stages added, by stage, kind and net group, and its hold buffers by endpoint |
-| `make eco-sources`, `make eco-bench` | the patched copies of the RTL and bench of release 1.2 in `build/vaquita_dsu/eco_src/`, and every run of the patched bench |
-| `make eco-finish handoff-eco` | the ECO of release 1.2 on the finished base top (stages `eco_logic`, `eco_place`, `eco_route`, `eco_finish`), and the ECO'd top's hand-off views in `build/handoff/vaquita_dsu_eco/` |
-| `make equiv-eco`, `make eco-own-checks` | the ECO'd top's layout netlist against the patched RTL, and the own checks that read the top, run on the ECO'd top |
-| `make eco-paths`, `make eco-picture` | the worst paths through the ECO's cells at SS and FF, and a picture of the column with them highlighted |
-| `make grade-TARGET` | any target above for the 1 GHz grade, in `build/1ghz/` (for example `make grade-handoff-tile grade-handoff-top`, `make grade-eco-bench`, `make grade-own-checks-1ghz`, `make grade-spare-table`) |
-| `make release-sums`, `make check-release-sums` | the SHA-256 sums of the 900 MHz line's outputs, written once from release 1.2's clean build, and the check of a build against them |
-| `make signoff` | both lines from a clean checkout to GDS, the check of the 900 MHz line against release 1.2's sums, the whole sign-off of all five configurations with the release bars, the own checks and the count of the top's added cells |
+| `make check-release-sums` | each line's tile against its release's SHA-256 sums |
+| `make grade-TARGET` | any target above for the 1 GHz grade, in `build/1ghz/` (for example `make grade-top-bench`, `make grade-own-checks-1ghz`, `make grade-spare-table`) |
+| `make signoff` | both lines from a clean checkout to GDS, the tiles' sums, the whole sign-off of all four configurations with the release bars, the own checks and the count of the top's added cells |
 
 `THREADS` (default 4) pins the thread count of every run. Results go to
 `build/`, which may be a link to a folder elsewhere.
@@ -346,14 +185,15 @@ equivalence, and which step each one runs, are listed in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module a file |
-| `tb/` | the self-checking testbench and the simulation models of the SRAM and clock-gate cells |
+| `rtl/` | SystemVerilog of both levels as frozen, one module a file |
+| `tb/` | the self-checking testbench as frozen, and the simulation models of the SRAM and clock-gate cells |
+| `eco/` | the patches over `rtl/` and `tb/` of releases 1.2, 1.4 and 1.5, the rules that apply them, and the earlier ECOs' make files |
 | `model/` | the reference model, its host cross-check and the digit-selection proof |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, line and mode |
 | `flow/` | the layout scripts, one a stage and level, with their settings |
 | `tools/` | what names the synthesis, layout, simulation and equivalence programs |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/`, `designs/` | the sign-off configuration and the locked limits |
+| `signoff/`, `designs/` | the sign-off configurations, the locked limits and the tiles' release sums |
 | `runs/` | the table of runs and their records |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `tests/` | the scan shift and reset benches, the output-queue proof, and in `tests/cases/` the test inputs that the project writes |
